@@ -1,0 +1,177 @@
+==========================
+Pensford-DPD Design Review
+==========================
+
+1 Design Under Review
+=====================
+
+The plan of Pensford-DPD, a generalized-memory-polynomial predistorter with a
+carrier-configuration model cache hardened as one flat ASAP7 macro, was
+reviewed against the customer's requirements before design work. Concrete
+cases were worked through it, its budgets were recomputed, and only faults
+that could be shown with a failing case were kept. Findings 1 to 9 come from
+that review, and A to F from a second reading of the fixed plan. The fixes
+are in the Pensford-DPD specification and interface documents, and no
+requirement was eased.
+
+2 Findings
+==========
+
+The findings are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Feedback beat j after the adaptation enable was paired with output
+       beat j. With a loop of 300 beats each pair is 300 beats apart, the
+       model tends to zero, and automatic refresh puts it live. The enable
+       crosses from ``apb_pclk`` in an uncertain cycle, so the SoC cannot
+       align to it.
+     - High
+     - Beat counters on the output and the feedback, cleared by the core
+       reset. Feedback beat j + FB_DELAY observes output beat j, and ADAPT
+       only arms captures.
+     - Run with a loop delay of several hundred beats and adaptation
+       enabled in mid-stream, coefficients bit-exact against the model and
+       converging on the testbench's amplifier model.
+   * - 2
+     - 24 CORDIC iterations converge only within 99.9 degrees, so a
+       phase-pass input such as -0.5 + 0.01j is not turned to the real axis
+       and R is corrupted. A full-scale input times the gain of 1.647
+       overflows a 24-bit register.
+     - High
+     - Exact step by 0 or 180 degrees ahead of the phase pass, with its bit
+       passed to the internal cells, and two guard bits in the CORDIC. The
+       model does the same.
+     - Directed vectors in all four quadrants, on the axes and at the
+       full-scale corners, bit-exact against the model.
+   * - 3
+     - Nothing wrote the stores. The first update read unwritten R and p,
+       and the first change to configuration 1 to 3 built tables from
+       unwritten w. A solve with a zero diagonal (before N updates, or two
+       branches on the same tap and delay) drove gains of about 2.0 into
+       the live tables.
+     - High
+     - The controller initializes all four stores and the tables after
+       a core reset, and COMMAND.INIT re-initializes one store. A
+       solve with any diagonal below the threshold is rejected whole (see
+       C).
+     - Runs from a random start state whose first update and first carrier
+       change match the model with no unknown value. A run with two
+       branches on the same tap and delay sets DIAG_LOW and leaves the
+       tables unchanged.
+   * - 4
+     - A capture was skipped whenever the estimator was busy. With a stride
+       of 491 beats at K = 5 and a loop delay above about 70 cycles, every
+       second capture was skipped, about 400 cycles per branch. The solve's
+       share of the store port was not counted.
+     - High
+     - Pending-capture queue and two vector buffers, a fixed row slot of
+       58 cycles, the solve share derived per K and SOLVE_INTERVAL at least
+       2. The 200-cycle budget holds for all K from an interval of 7 up.
+     - Workload run at the chosen K reporting at most 200 cycles per branch
+       with no skipped capture, and a run at SOLVE_INTERVAL = 2 for
+       function.
+   * - 5
+     - A carrier change waited for the running update and let a formed
+       vector run after it. At K = 6 this took 2,202 cycles, or 2,500 when
+       an update started on the old store ran across the flip.
+     - High
+     - From the request to the flip no update starts and pending captures
+       are dropped and logged. The new store is read and the tables rebuilt
+       at once, beside a running update. The estimator moves only between
+       updates, and a change supersedes a refresh that has not flipped.
+     - Runs that request a change at the start of an update, during a
+       solve, during a rebuild, with no samples arriving and back to back,
+       each within 2,000 cycles.
+   * - 6
+     - A unit whose clock was gated off when the core reset arrived kept a
+       stale write strobe through its synchronous reset and wrote a random
+       word into a store at its first use.
+     - High
+     - The pipelined core reset is ORed into the enable of each clock gate, and
+       the minimum reset length counts the gate.
+     - Core reset at the minimum length from a random start state with
+       every unit idle, and the four-state reset simulation with no unknown
+       control output.
+   * - 7
+     - Skips, drops at a carrier change and the timing of solves depend on
+       cycle timing and the phase of the clock crossing, so a model driven
+       by beat indices alone folds other captures and is not bit-exact.
+     - Medium
+     - A capture log read over APB with each capture's beat index and
+       outcome and each solve's update count, and FLIP_BEAT.
+     - Each adapting run replays the log into the model, including one
+       with a carrier change during adaptation.
+   * - 8
+     - The clock insertion from the west-edge pin to the far east corners
+       (about 276 um) on the default clock wire, with three buffer levels
+       and a clock gate, came to about 410 ps against 350 ps.
+     - Medium
+     - Trunk on M6 with strong buffers, clock gates at most one level below
+       the trunk, SRAM clock pins on the register tree.
+     - The insertion and skew script after the first clock tree, at each
+       corner.
+   * - 9
+     - The units as planned cost about 58,000 to 68,000 cells at K = 5, so
+       the count nearest 50,000 is at K = 4 while the workload was fixed at
+       K = 5. The 80-cycle rebuild needed three Horner evaluators that no
+       unit had.
+     - Medium
+     - One magnitude rotator shared by the real and imaginary parts, units
+       costed before synthesis, one Horner evaluator (32 K cycles), and the
+       workload run at the K that synthesis chose.
+     - Cell count per unit from the first synthesis in the runs table, with
+       the choice of K and any corrected planned size.
+   * - A
+     - With the old reset values R = delta I and p = 0, a solve before real
+       training (zero feedback, for example) returned w = 0 and muted the
+       transmitter until the next reset.
+     - High
+     - p is initialized to R w, with delta at element 0, so an early solve
+       returns unity.
+     - Testbench run that solves right after reset with zero feedback and
+       finds unity tables.
+   * - B
+     - The correct FB_DELAY changed by one beat with the phase of the core
+       reset.
+     - High
+     - The feedback beat count starts at the first output beat, and the
+       feedback stream must be beat-aligned with the output stream.
+     - Reset run with resets at both phases and the same FB_DELAY,
+       bit-exact.
+   * - C
+     - A rejected solve wrote zeros over the stored coefficients, and a
+       later carrier change loaded them.
+     - High
+     - All diagonals are checked before any coefficient is written.
+     - Diagonal run that changes carrier away and back after a rejected
+       solve.
+   * - D
+     - A capture whose feedback beat arrived while the tap latch was
+       occupied had nowhere to go.
+     - Medium
+     - The entry is popped and logged SKIPPED_LATE.
+     - Workload run with a short stride.
+   * - E
+     - A solve falling due after a flip could load the old carrier's model
+       into the new carrier's tables.
+     - High
+     - A solve due on the old store is cancelled when the estimator moves,
+       and only a solve of the active configuration can refresh the tables.
+     - Change run with a change requested during the update that completes
+       the solve interval.
+   * - F
+     - A change to the configuration being solved could load a mix of old
+       and new coefficients.
+     - High
+     - The change waits for the running solve to end before reading.
+     - Change run with a change to the estimator's own configuration during
+       a solve.

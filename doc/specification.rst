@@ -1,0 +1,996 @@
+===========================
+Pensford-DPD Specification
+===========================
+
+1 Design
+========
+
+Pensford-DPD is a generalized-memory-polynomial digital predistorter for one
+transmit chain. It is hardened as one flat ASAP7 macro, ``pensford_dpd``, that
+runs at 1.0 GHz and is stacked eight high in a column of the radio unit SoC,
+one instance per transmit chain, between crest-factor reduction and the DAC
+interface.
+
+The forward path predistorts a stream of complex Q1.15 samples at up to one
+sample per two cycles (491.52 Msps in the SoC) with a fixed latency of 16
+cycles. Each of its K branches delays the sample and the squared envelope by
+its own amounts, reads a complex gain from its own lookup table, and
+multiplies. The products are summed, rounded and saturated.
+
+The estimator observes the power amplifier output on a second stream of
+aligned feedback samples. It forms regression vectors of three even envelope
+orders per branch, folds them into the triangular factor R and right-hand
+side p of a QR-RLS problem with CORDIC Givens rotations and a forgetting
+factor, and solves R w = p by back-substitution. Four configuration stores
+each hold one carrier configuration's R, p and w. The cache controller turns
+the coefficients w into table gains, writes them into the standby pages of
+the branch tables and flips the page between two samples, either on a
+carrier change or after a solve.
+
+The size parameter is ``NUM_BRANCHES`` (K), in the range 4 to 6. The
+estimator solves N = 3K complex unknowns. K is chosen after the first
+synthesis as the value whose placed cell count comes nearest 50,000, and the
+same K is used in all later runs. The cell estimate of section 12 puts
+K = 4 nearest, and K = 4 is planned. The trial synthesis confirms or corrects
+this value, and its count per unit is recorded with the runs. All modules
+work for K = 4, 5 and 6.
+
+2 Units
+=======
+
+The units below are one module each. All run on ``clk`` except the APB side
+of ``dpd_apb`` and ``dpd_cdc``, which runs on ``apb_pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 12
+
+   * - Unit
+     - Function
+     - Clock gated
+   * - dpd_basis_fwd
+     - Input register, squared envelope and bin, 8-deep sample and bin delay
+       lines indexed by beat
+     - no
+   * - dpd_branch (K)
+     - Tap and envelope-delay select, table address, gain register, complex
+       multiply
+     - no
+   * - dpd_lut_ram (K)
+     - Wrapper of one ``fakeram7_64x28``, read priority over the two writers
+     - no
+   * - dpd_branch_sum
+     - Sum over branches, rounding, saturation, bypass, transport and output
+       register
+     - no
+   * - dpd_fwd_path
+     - Wrapper of the four forward modules above
+     - no
+   * - dpd_basis_fb
+     - Feedback register, envelope, feedback delay lines, beat counters,
+       capture queue, tap latch and capture log
+     - no
+   * - dpd_regressor
+     - Regression vector of 3K elements and d, two vector buffers
+     - yes
+   * - dpd_qr_array
+     - Phase and magnitude CORDIC rotators, gain compensation, forgetting
+       factor, row sequencer
+     - yes
+   * - dpd_backsub
+     - Diagonal check, reciprocal divider, complex multiply-accumulate,
+       scaling
+     - yes
+   * - dpd_cfg_ram (4)
+     - Wrapper of one ``fakeram_256x64`` and its three-way arbiter with the
+       APB half-word merge
+     - no
+   * - dpd_cache_ctrl
+     - Store and table initialization, carrier change, table rebuild
+       (Horner evaluator), page flip, estimator scheduling
+     - rebuild datapath
+   * - dpd_apb, dpd_cdc
+     - APB3 slave, request and acknowledge crossing between the clocks
+     - no
+   * - dpd_regs
+     - Register file and decoder in the ``clk`` domain
+     - no
+   * - dpd_reset_sync, dpd_sync, dpd_clock_gate
+     - Cell wrappers for reset synchronizers, bit synchronizers and clock
+       gates
+     - no
+
+Inside the QR array each CORDIC iteration is one ``dpd_qr_stage`` and each
+gain compensator one ``dpd_qr_comp``. The back-substitution unit's reciprocal
+is formed by ``dpd_backsub_divider``. The registers, memory windows and the
+outcome of colliding requests are given in the Pensford-DPD interface
+document.
+
+3 Forward Path
+==============
+
+3.1 Pipeline
+------------
+
+The forward latency is exactly 16 cycles, from the rising edge that samples an
+input beat (``fwd_in_tvalid`` = 1) to the rising edge after which
+``fwd_out_tvalid`` = 1 shows that beat's result. It does not depend on K,
+the tap settings, the page or bypass, and each input beat gives one output
+beat, in order. The stages are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60
+
+   * - Stage
+     - Work
+   * - S1
+     - Input register
+   * - S2, S3
+     - Squares of I and Q, their sum e and the bin
+   * - S4
+     - Head of the sample and bin delay lines
+   * - S5
+     - Branch select of x(n - t_k) and bin(n - d_k), table address, page and
+       bypass sampled
+   * - S6
+     - Table read (macro)
+   * - S7
+     - Gain register
+   * - S8 to S10
+     - Complex multiply
+   * - S11, S12
+     - Sum over branches
+   * - S13
+     - Rounding, saturation and bypass select
+   * - S14, S15
+     - Transport towards the east edge
+   * - S16
+     - Output register
+
+The delay lines hold the last 8 samples and bins, advance once per input
+beat rather than once per cycle, and are cleared by the core reset. The page
+is sampled once per sample at S5, so all branches of one sample read the
+same page. With bypass set, the sample x(n) is carried to S13 and replaces the
+sum at the same latency.
+
+3.2 Arithmetic
+--------------
+
+The rounding and saturation functions used throughout are defined below.
+Shifts are arithmetic (floor), and intermediates are wide enough that
+nothing wraps before saturation.
+
+.. math::
+
+   \operatorname{rnd}(v, s) = \left\lfloor \frac{v + 2^{s-1}}{2^{s}} \right\rfloor \quad (s \ge 1),
+   \qquad
+   \operatorname{sat}(v, w) = \min\bigl(\max(v, -2^{w-1}),\ 2^{w-1} - 1\bigr)
+
+The envelope of sample n and its bin are
+
+.. math::
+
+   e(n) = I^2 + Q^2 \le 2^{31}, \qquad
+   \mathrm{bin}(n) = \begin{cases} 31 & e(n) \ge 2^{30} \\
+   \lfloor e(n) / 2^{25} \rfloor & \text{otherwise} \end{cases}
+
+Branch k uses the sample x_s = x(n - t_k), taken t_k beats earlier, and the
+gain G = table_k[{page, bin(n - d_k)}], where the page is address bit 5 and
+the bin bits 4 to 0. The products are exact integers (Q3.27) and the sum is
+exact.
+
+.. math::
+
+   p_{k,r} = x_{s,I} G_I - x_{s,Q} G_Q, \qquad
+   p_{k,i} = x_{s,I} G_Q + x_{s,Q} G_I
+
+.. math::
+
+   \mathrm{out}_I = \operatorname{sat}\Bigl(\operatorname{rnd}\bigl(\textstyle\sum_{k=0}^{K-1} p_{k,r}, 12\bigr), 16\Bigr), \qquad
+   \mathrm{out}_Q = \operatorname{sat}\Bigl(\operatorname{rnd}\bigl(\textstyle\sum_{k=0}^{K-1} p_{k,i}, 12\bigr), 16\Bigr)
+
+With bypass set, out = x(n) unchanged.
+
+4 Number Formats
+================
+
+The stored and internal quantities are listed below with their formats. A
+complex 24-bit value travels as {Im[47:24], Re[23:0]}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 40
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Forward, feedback and output sample
+     - Q1.15 signed
+     - I in bits 15:0, Q in bits 31:16
+   * - Envelope e, ey
+     - Q2.30 unsigned
+     - 32 bits, at most 2^31
+   * - Bin
+     - 5 bits
+     - Top five bits of e in [0, 1), 31 at or above full scale
+   * - Table gain
+     - Q2.12 signed
+     - Table word (28 bits) = {Q[27:14], I[13:0]}
+   * - Branch product
+     - Q3.27 signed
+     - Per real product, each complex component within 31 bits
+   * - Branch sum
+     - Q6.27 signed
+     - Within 33 bits for K = 6
+   * - Feedback envelope ec, e2
+     - Q0.15 unsigned
+     - 15 bits each
+   * - Regression element, d
+     - Q6.18 signed
+     - 24 bits, within plus or minus 2^18
+   * - R, p, w
+     - Q6.18 signed
+     - 24 bits per component
+   * - Store word
+     - 64 bits
+     - {16'b0, Im[47:24], Re[23:0]}
+   * - CORDIC register
+     - 26 bits signed
+     - Two guard bits above Q6.18, values sign-extended in
+   * - Reciprocal q
+     - 33 bits unsigned
+     - At most 2^32
+   * - Back-substitution accumulator
+     - Q12.36 signed
+     - Within 54 bits for N = 18
+   * - Horner intermediate h
+     - Q6.18 signed
+     - Within 26 bits
+   * - Bin centre eb
+     - Q0.6 unsigned
+     - 2b + 1
+
+5 Regressor
+===========
+
+A capture pairs a forward output beat z(j) with the feedback beat that
+observes it. The capture schedule, the queue and the tap latch are part of
+the port behaviour and are given in the Pensford-DPD interface, section 7.
+The regressor turns one tap-latch snapshot into a vector in one of two vector
+buffers (working and spare) and then frees the snapshot. The elements are
+formed serially, one per cycle.
+
+The feedback envelope and its clamped forms are
+
+.. math::
+
+   e_y = y_I^2 + y_Q^2, \qquad
+   c = \begin{cases} 32767 & e_y \ge 2^{30} \\ \lfloor e_y / 2^{15} \rfloor & \text{otherwise} \end{cases},
+   \qquad
+   c_2 = \left\lfloor \frac{c^2 + 2^{14}}{2^{15}} \right\rfloor
+
+The feedback delay lines hold y and c for the 8 most recent feedback beats,
+index 0 being the observing beat itself. Branch k uses y_k = y[t_k],
+c_k = c[d_k] and c_{2,k} = c_2 of c[d_k]. Each component P (I or Q) of the
+vector is
+
+.. math::
+
+   u_{3k,P} = 8\,y_{k,P}, \qquad
+   u_{3k+1,P} = \operatorname{rnd}(y_{k,P}\, c_k, 12), \qquad
+   u_{3k+2,P} = \operatorname{rnd}(y_{k,P}\, c_{2,k}, 12), \qquad
+   d_P = 8\,z_P
+
+No saturation is needed because the elements stay within 2^18.
+
+6 Estimator
+===========
+
+6.1 QR Update
+-------------
+
+An update folds one vector into store c. The state is R_ij for
+0 <= i <= j <= N - 1 and p_i, which is kept as column N. The input is
+a_0..a_{N-1} = u and a_N = d. With s = LAMBDA_SHIFT (clamped to 2 to 12), the
+forgetting factor and the CORDIC gain compensation are
+
+.. math::
+
+   \operatorname{lam}(v) = v - \operatorname{rnd}(v, s), \qquad
+   \operatorname{comp}(v) = \operatorname{sat}\bigl(\operatorname{rnd}(636751\, v, 20), 24\bigr)
+
+so that the square root of lambda is 1 - 2^-s and 636751 / 2^20 is the
+inverse of the CORDIC gain 1.6467602581. A micro-rotation of iteration t with
+direction bit q uses the old x and y on both right-hand sides.
+
+.. math::
+
+   (x, y) \leftarrow \begin{cases}
+   \bigl(x + \lfloor y / 2^t \rfloor,\ y - \lfloor x / 2^t \rfloor\bigr) & q = 0 \\
+   \bigl(x - \lfloor y / 2^t \rfloor,\ y + \lfloor x / 2^t \rfloor\bigr) & q = 1
+   \end{cases}
+
+Row i, for i = 0 to N - 1, runs as follows. The 26-bit registers never
+overflow for 24-bit inputs.
+
+1. Boundary phase pass. (x, y) = (Re a_i, Im a_i). If x < 0, both are negated
+   and h = 1, else h = 0. For t = 0 to 23, b_t = (y < 0) and the
+   micro-rotation with b_t is applied. Then m = comp(x), which is real and
+   not negative.
+2. Boundary magnitude pass. (x, y) = (lam(Re R_ii), m). For t = 0 to 23,
+   g_t = (y < 0) and the micro-rotation with g_t is applied. Then
+   R_ii = (comp(x), 0).
+3. Internal cells, for j = i + 1 to N (j = N is p_i). (x, y) = (Re a_j,
+   Im a_j), negated if h = 1, rotated with b_0..b_23, and
+   v = (comp(x), comp(y)). For each part P (Re, then Im),
+   (x, y) = (lam(R_ij,P), v_P) is rotated with g_0..g_23, after which
+   R_ij,P = comp(x) and a_j,P = comp(y). The new a_j is the input of row
+   i + 1.
+
+The truncation inside the CORDIC is the floor of the arithmetic shift, and
+stored values are rounded half up and saturated by comp.
+
+6.2 Row Schedule
+----------------
+
+The rotators are unrolled, one iteration per stage. One phase rotator serves
+the boundary and the internal elements, and one magnitude rotator serves the
+real and the imaginary part in turn, so one element is issued per two
+cycles. The first internal element follows the boundary element by one issue
+slot, iteration by iteration, and its result a_{i+1} is the boundary input of
+row i + 1. This chain is a recursion that pipelining cannot shorten, and it
+sets the row slot. Its parts are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12
+
+   * - Step of the recursion
+     - Cycles
+   * - Half-plane step and 24 phase iterations
+     - 25
+   * - Phase gain compensation
+     - 1
+   * - Forgetting factor on R_ii and 24 magnitude iterations
+     - 25
+   * - Magnitude gain compensation
+     - 1
+   * - Memory and transport (store read data register, the hold that puts
+       the imaginary part one cycle behind the real part, operand registers
+       at the rotator inputs and the return of a_{i+1} to the phase rotator)
+     - 6
+   * - Row slot
+     - 58
+
+The row slot is fixed at 58 cycles for all K and all rows, within the 64
+cycles per row that the design allows. Row i issues N - i + 1 elements
+(the boundary, the internal elements and p_i) at one per two cycles, at most
+2 (N + 1) = 38 cycles for N = 18, and the issue does not limit the slot.
+
+6.3 Store Port per Row Slot
+---------------------------
+
+Row i reads N - i + 1 words of the store (R_ii to R_i,N-1 and p_i) and writes
+the same words back. The reads are issued on odd cycles of the slot, two
+cycles apart, and the writes on even cycles. A read and a write therefore
+do not compete. In any 58-cycle window the estimator uses the port at most
+2 (N + 1) times, that is 26, 32 and 38 times for K = 4, 5 and 6. At least 20
+cycles of each slot remain for the cache controller and APB. The vector
+comes from the regressor's buffer and does not use the store port.
+
+6.4 Back-Substitution
+---------------------
+
+A solve on store c first reads all diagonals and compares them with the
+threshold T = max(DIAG_MIN, 256). No coefficient is written unless all of
+them pass.
+
+.. math::
+
+   \text{reject if } \operatorname{Re} R_{ii} < T \text{ for any } i \in [0, N-1]
+
+A rejected solve raises STATUS.DIAG_LOW, writes nothing, logs SOLVE_REJECTED
+and starts no refresh. Otherwise, for i = N - 1 down to 0,
+
+.. math::
+
+   q_i = \left\lfloor \frac{2^{40}}{\operatorname{Re} R_{ii}} \right\rfloor, \qquad
+   \mathrm{acc} = 2^{18} p_i - \sum_{j > i} R_{ij}\, w_j
+
+.. math::
+
+   s_P = \operatorname{sat}\bigl(\operatorname{rnd}(\mathrm{acc}_P, 18), 24\bigr), \qquad
+   w_{i,P} = \operatorname{sat}\bigl(\operatorname{rnd}(s_P\, q_i, 22), 24\bigr)
+
+where the products and the accumulator are exact complex integers and P is
+Re or Im. The solve writes w_0..w_{N-1} to store c and logs SOLVED, and it
+may then start a refresh under the conditions of the Pensford-DPD interface
+document, section 10.
+
+6.5 Update and Solve Cycles
+---------------------------
+
+An update takes one row slot per row plus a constant for the start (the
+vector and first store reads) and the end (the last row's final write and the
+done pulse).
+
+.. math::
+
+   U(N) = 58\,N + 8
+
+A solve is bounded by the diagonal check, N divisions of at most 34 cycles
+(33 quotient bits and a load, counted at one bit per cycle), N (N + 1) / 2
+multiply-accumulates (N (N - 1) / 2 products and N scalings by q_i) and a
+pipeline latency of about 5 cycles per row. The divider retires two bits per
+cycle and overlaps the products of its row. The measured solve is
+therefore shorter, and the bound below is used for the budget.
+
+.. math::
+
+   S(N) \le (N + 3) + 34\,N + \tfrac{1}{2} N (N + 1) + 5\,N
+
+A solve falls due after SOLVE_INTERVAL updates (I), and updates and solves
+never overlap. The cycles per update per branch are therefore
+
+.. math::
+
+   C(K, I) = \frac{U(3K) + S(3K) / I}{K}
+
+The figures for each K are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 12 14 14 14 14
+
+   * - K
+     - N
+     - U
+     - S bound
+     - C at I = 16
+     - C at I = 8
+     - C at I = 7
+     - C at I = 6
+   * - 4
+     - 12
+     - 704
+     - 561
+     - 184.8
+     - 193.5
+     - 196.0
+     - 199.4
+   * - 5
+     - 15
+     - 878
+     - 723
+     - 184.6
+     - 193.7
+     - 196.3
+     - 199.7
+   * - 6
+     - 18
+     - 1,052
+     - 894
+     - 184.6
+     - 194.0
+     - 196.6
+     - 200.2
+
+The budget is 200 cycles per branch. SOLVE_INTERVAL = 16 keeps all three K
+within it with about 15 cycles to spare. Intervals from 7 up keep all
+three within 200, and 6 does so for K = 4 and 5 only, with less than one
+cycle to spare. The reset value of SOLVE_INTERVAL is 8, which leaves about 6
+cycles per branch. At the minimum interval of 2 the solve share alone adds
+about 70 to 75 cycles per branch, and a run at that interval checks
+function, not this budget. The update alone takes 176, 176 and 175 cycles
+per branch, nearly the same for all K, because its length grows with
+N = 3K.
+
+7 Cache Controller
+==================
+
+7.1 Initialization
+------------------
+
+After a core reset the controller initializes all four stores and all
+tables. It writes one word into each store per cycle, 256 cycles in all, and
+fills the K tables through their write ports in the same period. STATUS.
+INIT_DONE is set a few cycles after the last write, about 265 cycles after
+``rst_n`` rises. COMMAND.INIT re-initializes one store and leaves the tables
+alone. The initial contents are listed below.
+
+* All store words are 0, except R_ii = (16384, 0) (delta = 1/16) for i < N,
+  p_0 = (16384, 0) and w_0 = (262144, 0).
+* Every word of table 0 (both pages) is {Q = 0, I = 4096}, a unity gain,
+  and every word of tables 1 to K-1 is 0. This equals the rebuild of the
+  initial w, so the output with BYPASS cleared equals the input.
+* The active page, the active configuration and the estimator
+  configuration are 0.
+
+The value of p_0 makes p = R w hold for the initial w (unity gain on branch
+0, order 0), so a solve that runs before any real update returns unity
+instead of zero.
+
+7.2 Table Rebuild
+-----------------
+
+A rebuild reads w_0..w_{N-1} of one store and evaluates the polynomial of
+each branch k at the centre of each bin b (0 to 31), eb = 2b + 1 in Q0.6,
+with one Horner evaluator. For each component P,
+
+.. math::
+
+   h_2 = w_{3k+2,P}, \quad
+   h_1 = w_{3k+1,P} + \operatorname{rnd}(eb\, h_2, 6), \quad
+   h_0 = w_{3k,P} + \operatorname{rnd}(eb\, h_1, 6), \quad
+   G_P = \operatorname{sat}\bigl(\operatorname{rnd}(h_0, 6), 14\bigr)
+
+The evaluator gives at most one gain per cycle. Bins are taken in order and
+branches within a bin. Consecutive writes go to different tables, and each
+table receives one write per K cycles. A table write waits for the forward
+read at most two cycles, which is shorter than K, so the evaluator never
+stalls. A rebuild writes all
+32 bins of all branches into the standby page in 32 K cycles plus the
+evaluator latency.
+
+7.3 Carrier Change
+------------------
+
+A write of configuration c to CARRIER starts the sequence below, unless a
+change is already in progress. A request made during a change is held as the
+Pensford-DPD interface, section 10, describes.
+
+1. The change becomes pending. The pending capture queue, the tap latch and
+   the vector buffers that no running update is using are dropped, each
+   capture being logged DROPPED. A refresh that has not flipped is
+   abandoned. No update or solve starts while a change is pending or held.
+2. If a solve is running on store c, the controller waits for it to end, so
+   that it never reads a mix of old and new coefficients.
+3. The controller reads w_0..w_{N-1} of store c through its store port. A
+   running update on the same store does not write w and leaves at least 20
+   cycles per slot to the controller.
+4. The tables' standby pages are rebuilt as in section 7.2.
+5. The page is toggled between two samples. FLIP_BEAT, the active
+   configuration and the FLIP log entry are set, and the change ends.
+
+The worst-case time from the core-side write of CARRIER to the flip is
+derived below. The controller read allows N + 3 cycles plus up to 40 cycles
+lost to a running update on the same store. The flip allows 2 cycles for the
+last table write and up to 4 cycles to reach a sample boundary and register
+FLIP_BEAT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 14 14
+
+   * - Part
+     - K = 4
+     - K = 5
+     - K = 6
+   * - Start and drop
+     - 2
+     - 2
+     - 2
+   * - Coefficient read, N + 3 + 40
+     - 55
+     - 58
+     - 61
+   * - Rebuild, 32 K + 6
+     - 134
+     - 166
+     - 198
+   * - Last write and flip
+     - 6
+     - 6
+     - 6
+   * - Change without waiting
+     - 197
+     - 232
+     - 267
+   * - With a wait for a solve on store c, S(N) added
+     - 758
+     - 955
+     - 1,161
+   * - Held behind another change that waited for a solve
+     - 955
+     - 1,187
+     - 1,428
+
+At most one solve can overlap a chain of changes, because none starts while a
+change is pending or held. A change to a store under COMMAND.INIT waits at
+most 260 cycles, which is shorter than a solve, and an initialization never
+starts while a change is pending. The largest figure, 1,428 cycles at K = 6,
+is within the budget of 2,000 cycles in all estimator states.
+
+7.4 Estimator Scheduling
+------------------------
+
+The controller starts an update when a full vector buffer exists, no update
+or solve is running, INIT_DONE is set and no change is pending. The update
+runs on the estimator configuration EST_CFG. A solve starts between updates
+only, and never while a change is pending, when the updates folded into
+EST_CFG since the last solve or move reach SOLVE_INTERVAL (2 at least), or on
+COMMAND.SOLVE.
+
+The estimator moves when no update or solve is running and EST_CFG differs
+from the active configuration. EST_CFG takes the active configuration, the
+interval count restarts and any solve that was due on the old store,
+counted or commanded, is cancelled. Together with the rule that a refresh
+follows only a solve of the active configuration, this keeps a model of the
+old carrier out of the new carrier's tables.
+
+8 Memories
+==========
+
+The nine macros are listed below. Both are single-port with one cycle of
+read latency, no write mask, and read-before-write on a write cycle. Only a
+typical timing view exists for them, and timing figures that rest on them
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 44
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Contents
+   * - fakeram7_64x28
+     - K
+     - 14.63 x 6.0
+     - Gains of one branch, address {page, bin}
+   * - fakeram_256x64
+     - 4
+     - 16.72 x 42.0
+     - One configuration (R from word 0, p from word 192, w from word 224)
+
+R_ij (j >= i) is at word rowbase(i) + (j - i), with
+rowbase(i) = i N - i (i - 1) / 2. R takes N (N + 1) / 2 words (171 at
+N = 18). p_i is at word 192 + i and w_i at word 224 + i. Element 3k + o
+belongs to branch k and envelope order o.
+
+The project writes its own behavioural model of each macro, because the kit's
+model ORs overlapping writes and gives X when the chip enable is low. The RTL
+uses read data only in the cycle after a read.
+
+Each store is reached through its arbiter in ``dpd_cfg_ram``. A requester
+drives req, we, an 8-bit address and 48 bits of data, and is granted in the
+same cycle. Read data is valid exactly 3 cycles after the granted cycle (the
+arbiter registers the macro inputs, the macro reads, the arbiter registers
+the output). The estimator is always granted, then the cache controller,
+then APB. In each table a read by the forward path has priority over all
+writes, and the rebuild has priority over APB.
+
+9 Clocks, Resets and Clock Gating
+=================================
+
+9.1 Clocks
+----------
+
+The two clocks are asynchronous, and all registers are positive-edge
+triggered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 40
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Registers
+   * - clk
+     - 1.0 GHz
+     - 100 MHz
+     - All but the APB side of the crossing
+   * - apb_pclk
+     - 200 MHz
+     - 100 MHz
+     - APB slave and the APB side of the crossing
+
+Each crossing is a two-flop synchronizer (``dpd_sync``) or a qualified
+crossing whose data is held stable while a toggle crosses. The register file
+lives in the ``clk`` domain, and each APB access sends a request toggle to
+``clk`` and receives an acknowledge toggle back.
+
+9.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through its own two-flop
+``dpd_reset_sync``, which ``test_mode`` bypasses. It is the only module with
+an asynchronous reset, because no ASAP7 scan flop has one. All other
+registers have a synchronous, active-high reset. The synchronized core reset
+passes through a pipeline of three plain registers so that it times at
+1 GHz, and units may register it once more for fan-out.
+
+A core reset alone clears the forward pipeline, the estimator, the cache
+controller and the core-side registers to their reset values (BYPASS = 1), and
+the stores and tables are initialized again after it. An APB reset alone
+clears the APB slave and the APB side of the crossing, while the core keeps
+running on its current register settings. Either reset also clears the other
+side of the crossing through a synchronizer, so that a half-made access is
+abandoned and never performed. What the ports show during and after each
+reset is given in the Pensford-DPD interface, section 11.
+
+The minimum lengths are derived from the paths that each reset must clear,
+counted in cycles of each clock. One cycle is added wherever the asynchronous
+edge may miss a clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Path
+     - rst_n
+     - apb_presetn
+   * - Own domain
+     - 3 pipeline + 1 local + 1 clock gate + 1 clearing edge = 6 clk
+     - 1 phase + 1 local + 1 clearing edge = 3 apb_pclk
+   * - Other side of the crossing
+     - 1 phase + 2 synchronizer + 1 local + 1 clearing edge = 5 apb_pclk,
+       after the 3-cycle clk pipeline
+     - 1 phase + 2 synchronizer + 1 local + 1 clearing edge = 5 clk
+   * - Specified minimum
+     - 32 clk and 6 apb_pclk
+     - 6 apb_pclk and 32 clk
+
+Each reset must be seen by both synchronizers and carries a minimum in
+both clocks. Six apb_pclk cycles cover the slower side with one cycle of
+margin and equal 30 clk cycles in functional mode. The clk minimum is rounded
+up to 32 so that a reset counted in either clock alone meets both. The clock
+gate enters the count because a gated unit must see one edge of its gated
+clock while the reset is asserted, as section 9.3 explains.
+
+After ``rst_n`` rises, the core reset falls after the two synchronizer stages
+and the pipeline, and the initialization of section 7.1 follows. A reset
+during the initialization restarts it from the first word, so the minimum
+length does not depend on it.
+
+9.3 Clock Gating
+----------------
+
+Each clock gate is an ICG cell (``ICGx1_ASAP7_75t_R``) behind
+``dpd_clock_gate``. The regressor, the QR array, the back-substitution unit
+and the rebuild datapath of the cache controller are gated off while idle.
+The enable of each gate is the unit's own enable ORed with the pipelined core
+reset, so that a unit whose clock is off still sees its synchronous reset
+and cannot keep a stale write strobe. The test enable of the gates is
+``scan_en``, which keeps the gated clocks running during scan shift. The wrapper
+instantiates the kit cell directly, and simulation uses the project's own
+latch-based model of that cell.
+
+10 Scan
+=======
+
+The design uses full scan with 16 chains, stitched by location after the
+first global placement. Chain 15 holds the ``apb_pclk`` registers and chains
+0 to 14 hold the ``clk`` registers, balanced in length. The registers of the
+two reset synchronizers stay off the chains. No chain ends on the first stage
+of a synchronizer, to avoid a metastable value reaching ``scan_out``. In the
+RTL ``scan_out`` is tied to 0 and ``scan_in`` is unused. With about 13,500
+clk registers on the chains (section 12) each clk chain holds about 900.
+
+11 Physical Design
+==================
+
+11.1 Outline
+------------
+
+The outline is a rectangle with an aspect ratio of 2.5:1, the long axis west
+to east, at a starting utilization of 54%. The macro area is four stores of
+702.2 um2 and K tables of 87.8 um2, which is 3,248 um2 with five tables and
+3,160 um2 with four. The larger figure is kept until the trial synthesis
+fixes K, because the difference is below 0.5% of the core. The core area is
+derived from the cell area.
+
+.. math::
+
+   A_{\mathrm{core}} = \frac{A_{\mathrm{cells}} + 3248\ \mu\mathrm{m}^2}{0.54}, \qquad
+   W = \sqrt{2.5\, A_{\mathrm{core}}}, \qquad H = W / 2.5
+
+The present estimate of cell area is about 8,200 um2 (13,700 registers at
+0.29 um2 and about 38,800 other cells at 0.11 um2). It gives a core of
+about 21,200 um2, that is about 230 x 92 um. The trial synthesis replaces
+the estimate, and the outline is recomputed from its area.
+
+11.2 Floorplan
+--------------
+
+The data flow runs west to east. The north band holds the forward path, from
+the input register at the west edge to the output register at the east edge.
+The forward path is about 28% of the logic, which makes the band about
+20 um high.
+The south band holds the feedback front end, the regressor, the QR array, the
+back-substitution unit and the cache controller.
+
+The four stores stand in one row against the south core edge, below the QR
+array. They are placed in mirrored pairs whose pins face a shared channel of
+about 10 um, which also holds each store's arbiter registers, and the row is
+about 89 um long. The K branch tables stand in a column at about a third of
+the width (x = 77 um), between the branch select stage and the multipliers,
+centred on the boundary of the two bands with the cache controller below
+them. The APB slave and the crossing sit at the west edge between the
+forward and feedback input groups.
+
+11.3 Pins
+---------
+
+All pins are on M4. The north and south edges carry no pins, because they
+abut the neighbouring instances. The pin sides are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58
+
+   * - Edge
+     - Pins
+   * - West
+     - ``fwd_in_*`` in the north band, ``clk`` at the middle, the APB
+       group, ``apb_pclk``, resets, ``scan_en``, ``test_mode`` and
+       ``scan_in`` around the middle, ``fb_in_*`` in the south band
+   * - East
+     - ``fwd_out_tdata[i]`` at the y offset of ``fwd_in_tdata[i]``,
+       ``fwd_out_tvalid`` at that of ``fwd_in_tvalid``, ``scan_out`` in the
+       south half
+   * - North, south
+     - None
+
+The west edge carries 171 pins and the east edge 49.
+
+11.4 Power Grid
+---------------
+
+The grid has M1 and M2 rails on the cell rows, M5 and M6 straps that also
+cross the macros' M4 supply stripes, and M8 and M9 straps that are the
+block's supply pins. The M9 straps run the full height at the same x in
+all instances, so they join across the stack by abutment, and the M8 straps
+reach the west and east edges, where the top's grid joins them.
+
+The static IR drop must be at most 2% per rail. This is this level's share,
+measured from the block's own supply pins, because the drops of the SoC grid
+and of this block add. At the nominal 0.7 V it is 14 mV on VDD and 14 mV on
+VSS. The current is derived from the figures below.
+
+* The four stores draw 2.0 mW each and the K tables 0.6 mW each, 10.4 mW at
+  K = 4.
+* The logic draws about 20 mW on the present estimate, half of it in the
+  clock tree and registers. The figure from the workload run replaces it.
+* The total is about 30 mW, or 43 mA at 0.7 V.
+
+The store row carries about 2.1 uW/um2 against about 1.2 uW/um2 for the
+logic, and the straps over the stores carry the most current. The drop is
+shared out as 3 mV for the rails and their vias, 5 mV for the M5 and M6
+straps, 4 mV for the M8 and M9 straps and 2 mV for the macro stripes. With M5
+straps at the kit's cell-grid pitch of 2.16 um, a rail segment between two
+straps drops well under 0.1 mV. The M5 and M6 strap pitch is therefore set
+by the macros and the via stacks rather than by the rails.
+
+11.5 Clock Tree
+---------------
+
+The clock enters at the middle of the west edge and runs east along a trunk
+on M6 with strong buffers. The farthest registers are about 276 um from the
+pin (230 um east and 46 um north or south). The kit's extraction gives M6
+about 12 ohm/um against 51 ohm/um for the default clock wire, so the trunk's
+wire delay is about 40 ps instead of about 150 ps. Clock gates stand at most
+one level below the trunk, and the SRAM clock pins hang on the register tree
+rather than on a separate macro tree. The planned insertion at the slow
+corner is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 16
+
+   * - Segment
+     - Delay (ps)
+   * - Pin and root buffer
+     - 25
+   * - Trunk, 230 um of M6 with repeaters
+     - 100
+   * - Branch north or south and its buffer
+     - 40
+   * - Clock gate or branch buffer
+     - 45
+   * - Two levels of leaf buffers
+     - 75
+   * - Leaf wires to register and SRAM pins
+     - 15
+   * - Total, planned
+     - 300
+
+The insertion delay must be at most 350 ps and the skew at most 80 ps at
+each corner. The ``apb_pclk`` tree serves only the west-edge APB logic.
+
+11.6 Cells and Routing
+----------------------
+
+SLVT cells must be at most 28% of all cells, for the leakage budget of the
+radio unit. Signal routing uses M1 to M7, and M8 and M9 carry only the grid.
+
+12 Cell Estimate
+================
+
+The table below is an estimate made before synthesis from the arithmetic
+widths and register counts of each unit. Synthesis replaces it, and the
+figures per unit from the trial synthesis are recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 12 12 12
+
+   * - Unit
+     - Basis of the estimate
+     - Registers
+     - Cells at K = 4
+     - Per added branch
+   * - dpd_basis_fwd
+     - Two 16 x 16 squares, 32-bit adder, 296 delay-line registers
+     - 450
+     - 1,300
+     - 0
+   * - dpd_branch and dpd_lut_ram
+     - Four 16 x 14 multipliers, 8-to-1 selects, write holding register,
+       3,000 per branch
+     - 2,000
+     - 12,000
+     - 3,000
+   * - dpd_branch_sum
+     - Complex adder tree of K 31-bit terms, rounding, bypass path
+     - 300
+     - 1,300
+     - 300
+   * - dpd_basis_fb
+     - Two squares, 376 delay-line registers, 8 x 64 queue, tap latch,
+       32 x 62 log and its read multiplexer
+     - 3,450
+     - 7,100
+     - 10
+   * - dpd_regressor
+     - Two 16 x 15 multipliers, a 15 x 15 square, two vector buffers of
+       (N + 1) x 48 bits
+     - 1,450
+     - 3,400
+     - 400
+   * - dpd_qr_array
+     - Two 24-stage rotators of 26 bits, three constant multipliers,
+       forgetting factor, sequencer
+     - 2,900
+     - 14,400
+     - 100
+   * - dpd_backsub
+     - Radix-4 divider, four 24 x 24 multipliers, 24 x 33 scaling, w
+       registers
+     - 1,000
+     - 5,800
+     - 250
+   * - dpd_cache_ctrl
+     - Coefficient registers of 3K x 48 bits, Horner evaluator of four
+       7 x 26 multipliers, sequencers
+     - 900
+     - 3,500
+     - 200
+   * - dpd_cfg_ram (4)
+     - Arbiters, registered macro inputs and outputs, half-word merge
+     - 760
+     - 1,800
+     - 0
+   * - dpd_apb, dpd_cdc, dpd_regs
+     - Crossing registers, 250 register bits, read multiplexer
+     - 450
+     - 1,800
+     - 10
+   * - Resets, synchronizers, clock gates
+     -
+     - 20
+     - 50
+     - 0
+   * - Total
+     -
+     - 13,700
+     - 52,450
+     - 4,270
+
+Timing repair and buffering usually add 5 to 10% at placement, which gives
+about 55,000 to 58,000 placed cells at K = 4 and about 60,000 to 62,000 at
+K = 5, so K = 4 is nearest 50,000. If the trial synthesis at K = 4 is still
+well above 50,000, the planned size is corrected to the measured count, and
+the design is neither cut nor padded.
