@@ -43,9 +43,11 @@ module pensford_dpd #(
   // ==========================================================================
 
   logic       core_rst_sync;
-  logic       apb_rst;
+  logic       apb_rst_sync;
   logic [2:0] core_rst_pipe;
+  logic [1:0] apb_rst_pipe;
   logic       core_rst;
+  logic       apb_rst;
 
   dpd_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -58,7 +60,7 @@ module pensford_dpd #(
     .clk       (apb_pclk),
     .rst_n     (apb_presetn),
     .test_mode (test_mode),
-    .rst       (apb_rst)
+    .rst       (apb_rst_sync)
   );
 
   // Three plain stages carry the core reset across the die at 1 GHz
@@ -67,6 +69,13 @@ module pensford_dpd #(
   end
 
   assign core_rst = core_rst_pipe[2];
+
+  // Plain stages keep the asynchronous assertion off the APB registers
+  always_ff @(posedge apb_pclk) begin
+    apb_rst_pipe <= {apb_rst_pipe[0], apb_rst_sync};
+  end
+
+  assign apb_rst = apb_rst_pipe[1];
 
   // ==========================================================================
   // APB slave and crossing
@@ -254,9 +263,7 @@ module pensford_dpd #(
     .ta_rdata       (ta_rdata)
   );
 
-  // The core reset reaches the pipeline three cycles after the pin, so the
-  // synchronizer output also masks the output valid for those cycles.
-  assign fwd_out_tvalid = path_tvalid && !core_rst_sync;
+  assign fwd_out_tvalid = path_tvalid;
 
   // ==========================================================================
   // Feedback, captures and log
