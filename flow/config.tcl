@@ -1,0 +1,128 @@
+# ==============================================================================
+# config.tcl : layout settings of pensford_dpd by stage
+# ==============================================================================
+
+set design      pensford_dpd
+set platform    $::env(FLOW_HOME)/platforms/asap7
+set results     $::env(PNR_DIR)
+set reports     $::env(PNR_DIR)/reports
+set netlist     $::env(NETLIST)
+set func_sdc    $::env(FUNC_SDC)
+
+# ------------------------------------------------------------------------------
+# Libraries (SS, 0.63 V, 100 C)
+# ------------------------------------------------------------------------------
+
+set lib_dir     $platform/lib/NLDM
+set lib_files   {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend lib_files [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+  }
+}
+set macro_masters {fakeram7_64x28 fakeram_256x64}
+foreach master $macro_masters {
+  lappend lib_files $lib_dir/$master.lib
+}
+
+set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
+set lef_files   {}
+foreach vt {L R SL} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend lef_files $platform/lef/$master.lef
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site              asap7sc7p5t
+set row_height        0.270
+set site_width        0.054
+set target_util       0.54
+set aspect            2.5
+# 2.16 um is a whole number of rows, sites and M4 tracks, so macros placed
+# on that step in y keep their M4 pins on track. In x the step is a whole
+# number of sites and M5 tracks.
+set core_margin       2.160
+set macro_step_y      2.160
+set macro_step_x      0.432
+set macro_halo        1.080
+# The store channel leaves 14.256 um of rows between the two halos, just over
+# the 14 um below which a row piece is removed for want of a tap.
+set store_channel     16.416
+set store_pair_gap    21.600
+set table_column_x    0.333
+set table_master      fakeram7_64x28
+set store_master      fakeram_256x64
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+set row_min_width     14.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# M4 runs horizontally, so it reaches the west and east edges straight.
+set pin_layer         M4
+set m4_pitch          0.048
+set m4_offset         0.012
+set bus_pin_pitch     0.480
+set pin_pitch         0.336
+set band_inset        4.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width        0.018
+set m5_width          0.120
+set m5_spacing        0.072
+set m5_pitch          5.400
+set m5_offset         0.300
+set m6_width          0.288
+set m6_spacing        0.096
+set m6_pitch          5.400
+set m6_offset         0.513
+set m7_width          0.544
+set m7_pitch          21.600
+set m7_offset         2.000
+set m8_width          1.600
+set m8_pitch          21.600
+set m8_offset         4.000
+set m9_width          1.600
+set m9_pitch          21.600
+set m9_offset         6.000
+set m6_m7_cut_pitch   0.078
+set m7_m8_cut_pitch   0.078
+set m8_m9_cut_pitch   0.114
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains       16
+set apb_chain         15
+set scan_twins        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage  {*.meta*}
+set scan_en_port      scan_en
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density     0.62
