@@ -1,0 +1,28 @@
+.. ============================================================================
+.. README.rst : table of implementation runs
+.. ============================================================================
+
+Pensford-DPD Runs
+=================
+
+1 Run Table
+-----------
+
+Every run that decided something has a record in this folder. The table
+below gives the stage each run reached and its main figures at the SS corner.
+Slack is in ps, area in um2 (standard cells, without macros), and a dash
+means that the stage did not produce the figure.
+
+.. table::
+
+   ====  ==========  ===============  =======  =======  ========  ========  =====  ========  ===============================
+   Run   Commit      Stage reached    WNS      TNS      Hold WNS  Overflow  DRC    Area      Record
+   ====  ==========  ===============  =======  =======  ========  ========  =====  ========  ===============================
+   r01   2526fac     synthesis        -178.2   -15210   --        --        --     13,954    ``r01_trial_synthesis.rst``
+   r02   253eee9     placement        -36.6    -36.6    --        --        --     10,901    ``r02_placement.rst``
+   ====  ==========  ===============  =======  =======  ========  ========  =====  ========  ===============================
+
+The synthesis slack of r01 is the synthesis tool's own estimate with ideal
+clocks and wires by fan-out, before any repair. The placement slack of r02
+is timed with placement parasitics, 5% derates and the constraints'
+uncertainty, with ideal clocks.
