@@ -202,6 +202,11 @@ effect. Writes to read-only registers are ignored without error. Unused
 field bits read 0 and ignore writes. Accesses wait (PREADY low) while
 STATUS.INIT_DONE = 0.
 
+PREADY and PSLVERR are 0 in every cycle except the one that completes an
+access phase. PRDATA changes only in the cycle that completes a read, and
+holds its value between transfers and during a core reset. An APB reset
+clears it to 0.
+
 6 Registers
 ===========
 
@@ -530,8 +535,9 @@ Edges are counted from the release of the reset.
        7th either outcome is allowed
      - Unaffected
    * - fwd_out
-     - ``fwd_out_tvalid`` = 0 during the reset and until the first accepted
-       beat has passed the pipeline
+     - ``fwd_out_tvalid`` = 0 from the 6th clk edge after ``rst_n`` falls
+       (two synchronizer stages, three reset pipeline stages and the output
+       register) and until the first accepted beat has passed the pipeline
      - Unaffected
    * - fb_in
      - Beats are ignored during the reset and counted from the cycle of
@@ -541,8 +547,10 @@ Edges are counted from the release of the reset.
      - An access in progress or starting ends with PSLVERR = 1 and
        PRDATA = 0, unless it completed before the reset reached the APB
        side (within 4 apb_pclk cycles)
-     - PREADY = 0. An access in progress is abandoned, and on the core side
-       it was either performed whole or not at all
+     - PREADY = 0 from the 3rd apb_pclk edge after ``apb_presetn`` falls
+       (the synchronizer and two plain stages). An access in progress is
+       abandoned, and on the core side it was either performed whole or not
+       at all
    * - APB, first cycle after
      - An access starting in the first apb_pclk cycle ends with PSLVERR = 1.
        One starting from the 6th cycle on waits for INIT_DONE and completes,
