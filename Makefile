@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : pensford_dpd from RTL to a placed layout
+# Makefile : pensford_dpd from RTL to a routed layout
 # ==============================================================================
 
 TOP          := pensford_dpd
@@ -22,10 +22,11 @@ export FUNC_SDC
 export NETLIST      := $(SYNTH)/$(TOP).v
 export PNR_DIR      := $(PNR)
 
-.PHONY: all synth units floorplan place timing equivalence check early picture model bench ci clean FORCE
+.PHONY: all synth units floorplan place timing cts route finish gds clocks slack \
+        equivalence check early picture routed-picture signoff model bench ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: place timing picture check
+all: gds clocks slack picture routed-picture check
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -41,6 +42,13 @@ STAMP_place     := $(PNR)/1_floorplan.odb $(SDC_FILES) flow/config.tcl \
 STAMP_timing    := $(PNR)/2_place.odb $(SDC_FILES) flow/timing.tcl
 STAMP_equivalence := $(PNR)/2_place.v $(SYNTH)/$(TOP).v $(RTL_FILES) $(EQ_INPUTS)
 STAMP_picture   := $(PNR)/2_place.def flow/picture.tcl
+STAMP_cts       := $(PNR)/2_place.odb $(SDC_FILES) flow/config.tcl flow/corners.tcl flow/cts.tcl
+STAMP_route     := $(PNR)/3_cts.odb $(SDC_FILES) flow/config.tcl flow/corners.tcl flow/route.tcl
+STAMP_finish    := $(PNR)/4_route.odb $(SDC_FILES) flow/config.tcl flow/corners.tcl flow/finish.tcl
+STAMP_gds       := $(PNR)/6_final.def flow/gds.py
+STAMP_report    := $(SDC_FILES) flow/config.tcl flow/corners.tcl flow/clock_report.tcl \
+                   flow/slack_report.tcl
+STAMP_routed_picture := $(PNR)/6_final.def flow/routed_picture.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -54,6 +62,11 @@ $(STAMPS)/place.sum: $(PNR)/1_floorplan.odb
 $(STAMPS)/timing.sum: $(PNR)/2_place.odb
 $(STAMPS)/equivalence.sum: $(PNR)/2_place.odb
 $(STAMPS)/picture.sum: $(PNR)/2_place.odb
+$(STAMPS)/cts.sum: $(PNR)/2_place.odb
+$(STAMPS)/route.sum: $(PNR)/3_cts.odb
+$(STAMPS)/finish.sum: $(PNR)/4_route.odb
+$(STAMPS)/gds.sum: $(PNR)/6_final.odb
+$(STAMPS)/routed_picture.sum: $(PNR)/6_final.odb
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -96,8 +109,60 @@ $(PNR)/2_place.def $(PNR)/2_place.v: $(PNR)/2_place.odb
 $(PNR)/reports/timing_place.txt: $(STAMPS)/timing.sum
 	$(call route_step,flow/timing.tcl,$(PNR)/logs/timing_place.log)
 
-# Next stages, each from the last one's database: 3_cts, 4_route, 5_finish
-# (GDS, LEF, Liberty, SPEF and the hand-off netlist)
+cts: $(PNR)/3_cts.odb
+route: $(PNR)/4_route.odb
+finish: $(PNR)/6_final.odb
+gds: $(PNR)/6_final.gds
+
+$(PNR)/3_cts.odb: $(STAMPS)/cts.sum
+	$(call route_step,flow/cts.tcl,$(PNR)/logs/3_cts.log)
+
+$(PNR)/3_cts.def: $(PNR)/3_cts.odb
+
+$(PNR)/4_route.odb: $(STAMPS)/route.sum
+	$(call route_step,flow/route.tcl,$(PNR)/logs/4_route.log)
+
+$(PNR)/4_route.def: $(PNR)/4_route.odb
+
+$(PNR)/6_final.odb: $(STAMPS)/finish.sum
+	$(call route_step,flow/finish.tcl,$(PNR)/logs/5_finish.log)
+
+$(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final.spef: $(PNR)/6_final.odb
+
+# The SRAM macros have no layout in the kit and stay empty cells
+KIT          := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(KIT)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(KIT)/lef/fakeram7_64x28.lef $(KIT)/lef/fakeram_256x64.lef
+GDS_CELLS    := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR)/6_final.gds: $(STAMPS)/gds.sum
+	$(GDS_PYTHON) flow/gds.py --def $(PNR)/6_final.def --top $(TOP) \
+	    --layers $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_CELLS)) --empty fakeram --out $@ > $(PNR)/logs/gds.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Clock and slack reports
+# ------------------------------------------------------------------------------
+
+# One session a corner, as sign-off times them. REPORT_STAGE picks the
+# database (3_cts or 6_final). The clock report fails on a missed limit,
+# which CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW (ps) can tighten.
+REPORT_STAGE  ?= 6_final
+CLOCK_CORNERS := SS TT FF
+SLACK_CORNERS := SS FF
+REPORTS       := $(PNR)/reports
+
+clocks: $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_$(REPORT_STAGE)_$(corner).txt)
+slack: $(foreach corner,$(SLACK_CORNERS),$(REPORTS)/slack_$(REPORT_STAGE)_$(corner).txt)
+
+$(REPORTS)/clock_$(REPORT_STAGE)_%.txt: $(PNR)/$(REPORT_STAGE).odb $(STAMPS)/report.sum
+	CLOCK_DB=$(PNR)/$(REPORT_STAGE).odb CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	    $(call route_step,flow/clock_report.tcl,$(PNR)/logs/clock_$(REPORT_STAGE)_$*.log)
+
+$(REPORTS)/slack_$(REPORT_STAGE)_%.txt: $(PNR)/$(REPORT_STAGE).odb $(STAMPS)/report.sum
+	SLACK_DB=$(PNR)/$(REPORT_STAGE).odb SLACK_CORNER=$* SLACK_REPORT=$@ \
+	    $(call route_step,flow/slack_report.tcl,$(PNR)/logs/slack_$(REPORT_STAGE)_$*.log)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -127,6 +192,19 @@ $(BUILD)/$(TOP)_place.png: $(STAMPS)/picture.sum
 	$(call draw,flow/picture.tcl,$(PNR)/logs/picture.log)
 	$(call shrink,$(PNR)/reports/place_full.png,$@)
 
+routed-picture: $(BUILD)/$(TOP)_routed.png
+
+$(BUILD)/$(TOP)_routed.png: export PICTURE_DEF := $(PNR)/6_final.def
+$(BUILD)/$(TOP)_routed.png: export PICTURE_PNG := $(PNR)/reports/routed_full.png
+$(BUILD)/$(TOP)_routed.png: $(STAMPS)/routed_picture.sum
+	$(call draw,flow/routed_picture.tcl,$(PNR)/logs/routed_picture.log)
+	$(call shrink,$(PNR)/reports/routed_full.png,$@)
+
+# The whole sign-off, alone on the machine: it takes about half an hour and
+# up to 36 GB
+signoff: $(PNR)/6_final.def $(PNR)/6_final.gds
+	$(signoff_run)
+
 # ------------------------------------------------------------------------------
 # Model and testbench
 # ------------------------------------------------------------------------------
@@ -134,7 +212,7 @@ $(BUILD)/$(TOP)_place.png: $(STAMPS)/picture.sum
 model:
 	python3 -m pytest -q -p no:cacheprovider model
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only $(BENCH_CHECKS) \
@@ -153,4 +231,5 @@ ci: model bench place timing equivalence early check
 # ------------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/$(TOP)_place.png
+	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff \
+	    $(BUILD)/$(TOP)_place.png $(BUILD)/$(TOP)_routed.png
