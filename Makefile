@@ -212,7 +212,7 @@ signoff: $(PNR)/6_final.def $(PNR)/6_final.gds
 model:
 	python3 -m pytest -q -p no:cacheprovider model
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only $(BENCH_CHECKS) \
