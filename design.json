@@ -72,7 +72,8 @@
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +apb_phase_ps=3300 +seed=7",
       "+test=apb_collide +apb_phase_ps=900 +seed=8",
       "+test=cordic +apb_phase_ps=4700 +seed=9",
-      "+test=diag +apb_phase_ps=1800 +seed=10"
+      "+test=diag +apb_phase_ps=1800 +seed=10",
+      "+test=long_count +apb_phase_ps=2600 +seed=11 +watchdog=400000"
     ]
   },
   "spec": "doc/specification.rst",
