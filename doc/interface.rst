@@ -203,9 +203,9 @@ field bits read 0 and ignore writes. Accesses wait (PREADY low) while
 STATUS.INIT_DONE = 0.
 
 PREADY and PSLVERR are 0 in every cycle except the one that completes an
-access phase. PRDATA changes only in the cycle that completes a read, and
-holds its value between transfers and during a core reset. An APB reset
-clears it to 0.
+access phase. PRDATA changes only in the cycle that completes an access (a
+write completes with PRDATA = 0), and holds its value between transfers and
+during a core reset. An APB reset clears it to 0.
 
 6 Registers
 ===========

@@ -360,9 +360,10 @@ module dpd_regs #(
           read_wait <= '0;
           if (ta_req && ta_gnt) begin
             if (reg_we) begin
-              state   <= S_IDLE;
-              reg_ack <= 1'b1;
-              reg_err <= 1'b0;
+              state     <= S_IDLE;
+              reg_ack   <= 1'b1;
+              reg_err   <= 1'b0;
+              reg_rdata <= '0;
             end else begin
               state <= S_TABLE_READ;
             end
