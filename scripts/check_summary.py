@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_summary.py : result tables of the hand-off checks
+# ==============================================================================
+
+import argparse
+import pathlib
+import re
+import sys
+
+CORNERS = ("ss", "tt", "ff")
+
+
+def read(path):
+    try:
+        return pathlib.Path(path).read_text()
+    except OSError as fault:
+        sys.exit(f"check_summary: {fault}")
+
+
+def match(pattern, text, what):
+    found = re.search(pattern, text, re.M)
+    if not found:
+        sys.exit(f"check_summary: no {what}")
+    return found
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--checks", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    checks = pathlib.Path(args.checks)
+
+    # Scan chains
+    traced = {}
+    for line in read(checks / "scan/chains.txt").splitlines()[1:]:
+        chain, clock, length, _, output = line.split()
+        traced[int(chain)] = (clock, int(length), output)
+    simulated = {}
+    scan_log = read(checks / "scan/sim.log")
+    for found in re.finditer(r"^\s*(\d+)\s+(\d+)\s+(\w+)\s+(\d+)\s+(\d+)\s+(pass|FAIL)$", scan_log, re.M):
+        simulated[int(found.group(1))] = (int(found.group(4)), found.group(6))
+    if sorted(traced) != list(range(16)) or sorted(simulated) != list(range(16)):
+        sys.exit("check_summary: the scan results do not cover 16 chains")
+    shifts = match(r"^scan flush finished after (\d+) shifts", scan_log, "end of the scan flush").group(1)
+    chain_rows = [(chain, *traced[chain], *simulated[chain]) for chain in range(16)]
+
+    # Reset
+    reset_rows = []
+    for name, folder in (("RTL", "reset"), ("Netlist, scan_out not checked", "reset_netlist")):
+        found = match(r"^reset check: (\d+) valid beats, (\d+) reads, (\d+) faults",
+                      read(checks / folder / "sim.log"), f"reset result in {folder}")
+        result = "pass" if found.group(3) == "0" else "FAIL"
+        reset_rows.append((name, found.group(1), found.group(2), found.group(3), result))
+
+    # Liberty
+    liberty_rows = []
+    for corner in CORNERS:
+        found = match(r"compare_liberty: (\w+): (\d+) values, worst difference ([-+.\d]+) ps at (.*), limit",
+                      read(checks / f"liberty/compare_{corner}.log"), f"{corner} comparison")
+        passed = (checks / f"liberty/passed_{corner}").exists()
+        liberty_rows.append((found.group(1), found.group(2), found.group(3), found.group(4),
+                             "pass" if passed else "FAIL"))
+
+    # Bad inputs
+    failing_rows = []
+    for name, folder in (("Chain 5 with one flop bypassed", "scan_broken"),
+                         ("RTL without the fwd_out_tvalid reset", "reset_broken"),
+                         ("SS view with one setup arc moved by 20 ps", "liberty_broken")):
+        seen = (checks / folder / "failed").exists()
+        failing_rows.append((name, "failed as required" if seen else "NOT SEEN"))
+
+    text = "\n\n".join([
+        f"The scan chains of the hand-off netlist were shifted {shifts} times with "
+        "``scan_en`` and ``test_mode`` at 1.",
+        table(("Chain", "Clock", "Length", "Output", "Bits compared", "Result"), chain_rows),
+        "Both resets were held for 32 clk and 6 apb_pclk cycles from an all-X start.",
+        table(("Design", "Valid beats", "Reads", "Faults", "Result"), reset_rows),
+        "Each Liberty view was compared with the flat netlist and its SPEF, "
+        "with a limit of 10 ps.",
+        table(("Corner", "Values", "Worst (ps)", "At", "Result"), liberty_rows),
+        "Each check was run once on a bad input.",
+        table(("Bad input", "Outcome"), failing_rows),
+    ]) + "\n"
+    pathlib.Path(args.out).write_text(text)
+
+    bad = [row for row in chain_rows if row[-1] != "pass"] + \
+          [row for row in reset_rows + liberty_rows if row[-1] != "pass"] + \
+          [row for row in failing_rows if row[-1] != "failed as required"]
+    if bad:
+        sys.exit(f"check_summary: {len(bad)} results fail")
+
+
+if __name__ == "__main__":
+    main()
