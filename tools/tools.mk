@@ -14,6 +14,7 @@ SIMULATOR   := poppy
 VIEWER      := openroad
 IMAGE       := convert
 SIGNOFF     := signoff
+GDS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 comma       := ,
 space       := $(subst ,, )
@@ -80,3 +81,6 @@ eq_run       = cd -P $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log
 
 early_run = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(PNR)/2_place.def \
             --out $(BUILD)/signoff-early
+
+signoff_run = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP) \
+              $(SIGNOFF_FLAGS)
