@@ -12,13 +12,16 @@ STAMPS       := $(BUILD)/stamps
 
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC     ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
 SDC_FILES    := $(FUNC_SDC) $(wildcard constraints/*.tcl)
 FLOW_HOME    ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/handoff.mk
 
 export FLOW_HOME
 export FUNC_SDC
+export SHIFT_SDC
 export NETLIST      := $(SYNTH)/$(TOP).v
 export PNR_DIR      := $(PNR)
 
@@ -42,12 +45,12 @@ STAMP_place     := $(PNR)/1_floorplan.odb $(SDC_FILES) flow/config.tcl \
 STAMP_timing    := $(PNR)/2_place.odb $(SDC_FILES) flow/timing.tcl
 STAMP_equivalence := $(PNR)/2_place.v $(SYNTH)/$(TOP).v $(RTL_FILES) $(EQ_INPUTS)
 STAMP_picture   := $(PNR)/2_place.def flow/picture.tcl
-STAMP_cts       := $(PNR)/2_place.odb $(SDC_FILES) flow/config.tcl flow/corners.tcl flow/cts.tcl
-STAMP_route     := $(PNR)/3_cts.odb $(SDC_FILES) flow/config.tcl flow/corners.tcl flow/route.tcl
-STAMP_finish    := $(PNR)/4_route.odb $(SDC_FILES) flow/config.tcl flow/corners.tcl flow/finish.tcl
+LATE_FILES      := $(SDC_FILES) $(SHIFT_SDC) flow/config.tcl flow/corners.tcl flow/modes.tcl
+STAMP_cts       := $(PNR)/2_place.odb $(LATE_FILES) flow/cts.tcl
+STAMP_route     := $(PNR)/3_cts.odb $(LATE_FILES) flow/route.tcl
+STAMP_finish    := $(PNR)/4_route.odb $(LATE_FILES) flow/finish.tcl
 STAMP_gds       := $(PNR)/6_final.def flow/gds.py
-STAMP_report    := $(SDC_FILES) flow/config.tcl flow/corners.tcl flow/clock_report.tcl \
-                   flow/slack_report.tcl
+STAMP_report    := $(LATE_FILES) flow/clock_report.tcl flow/slack_report.tcl
 STAMP_routed_picture := $(PNR)/6_final.def flow/routed_picture.tcl
 
 $(STAMPS)/%.sum: FORCE
@@ -145,23 +148,27 @@ $(PNR)/6_final.gds: $(STAMPS)/gds.sum
 # Clock and slack reports
 # ------------------------------------------------------------------------------
 
-# One session a corner, as sign-off times them. REPORT_STAGE picks the
-# database (3_cts or 6_final). The clock report fails on a missed limit,
+# One session a mode and corner, as sign-off times them. REPORT_STAGE picks
+# the database (3_cts or 6_final). The clock report fails on a missed limit,
 # which CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW (ps) can tighten.
 REPORT_STAGE  ?= 6_final
 CLOCK_CORNERS := SS TT FF
 SLACK_CORNERS := SS FF
+SLACK_MODES   := func shift
 REPORTS       := $(PNR)/reports
 
 clocks: $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_$(REPORT_STAGE)_$(corner).txt)
-slack: $(foreach corner,$(SLACK_CORNERS),$(REPORTS)/slack_$(REPORT_STAGE)_$(corner).txt)
+slack: $(foreach mode,$(SLACK_MODES),$(foreach corner,$(SLACK_CORNERS), \
+           $(REPORTS)/slack_$(REPORT_STAGE)_$(mode)_$(corner).txt))
 
 $(REPORTS)/clock_$(REPORT_STAGE)_%.txt: $(PNR)/$(REPORT_STAGE).odb $(STAMPS)/report.sum
 	CLOCK_DB=$(PNR)/$(REPORT_STAGE).odb CLOCK_CORNER=$* CLOCK_REPORT=$@ \
 	    $(call route_step,flow/clock_report.tcl,$(PNR)/logs/clock_$(REPORT_STAGE)_$*.log)
 
+$(REPORTS)/slack_$(REPORT_STAGE)_func_%.txt: export SLACK_SDC := $(FUNC_SDC)
+$(REPORTS)/slack_$(REPORT_STAGE)_shift_%.txt: export SLACK_SDC := $(SHIFT_SDC)
 $(REPORTS)/slack_$(REPORT_STAGE)_%.txt: $(PNR)/$(REPORT_STAGE).odb $(STAMPS)/report.sum
-	SLACK_DB=$(PNR)/$(REPORT_STAGE).odb SLACK_CORNER=$* SLACK_REPORT=$@ \
+	SLACK_DB=$(PNR)/$(REPORT_STAGE).odb SLACK_CORNER=$(lastword $(subst _, ,$*)) SLACK_REPORT=$@ \
 	    $(call route_step,flow/slack_report.tcl,$(PNR)/logs/slack_$(REPORT_STAGE)_$*.log)
 
 # ------------------------------------------------------------------------------
@@ -200,9 +207,10 @@ $(BUILD)/$(TOP)_routed.png: $(STAMPS)/routed_picture.sum
 	$(call draw,flow/routed_picture.tcl,$(PNR)/logs/routed_picture.log)
 	$(call shrink,$(PNR)/reports/routed_full.png,$@)
 
-# The whole sign-off, alone on the machine: it takes about half an hour and
-# up to 36 GB
-signoff: $(PNR)/6_final.def $(PNR)/6_final.gds
+# The whole sign-off, alone on the machine: it takes about 50 minutes and up
+# to 36 GB. The layout, the views and the project's own checks come first.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: all views handoff-checks
 	$(signoff_run)
 
 # ------------------------------------------------------------------------------

@@ -48,6 +48,7 @@ set aspect            2.5
 # number of sites and M5 tracks.
 set core_margin       2.160
 set macro_step_y      2.160
+set table_gap         0.144
 set macro_step_x      0.432
 set macro_halo        1.080
 # The store channel leaves 14.256 um of rows between the two halos, just over

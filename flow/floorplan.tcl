@@ -82,18 +82,20 @@ proc place_at {inst x y orient} {
 }
 
 # Branch table column, pins east
-# The tables abut in one column across the band boundary, with their pins
-# towards the multipliers.
+# The tables stand in one column across the band boundary, with their pins
+# towards the multipliers. Each gap is three M4 tracks, because the lowest
+# read-data pin lies 0.048 um above its macro's edge and M4 needs 0.072 um
+# to the obstruction of the table below.
 set tables [macros_of $block $table_master]
 set table_w [expr {[[[lindex $tables 0] getMaster] getWidth] / double($dbu)}]
 set table_h [expr {[[[lindex $tables 0] getMaster] getHeight] / double($dbu)}]
 set core_w [expr {$core_ux - $core_lx}]
-set column_h [expr {[llength $tables] * $table_h}]
+set column_h [expr {[llength $tables] * $table_h + ([llength $tables] - 1) * $table_gap}]
 set x_table [snap [expr {$core_lx + $table_column_x * $core_w}] $macro_step_x]
 set y_table [snap [expr {($core_ly + $core_uy) / 2.0 - $column_h / 2.0}] $macro_step_y]
 foreach table $tables {
   place_at $table $x_table $y_table MY
-  set y_table [expr {$y_table + $table_h}]
+  set y_table [expr {$y_table + $table_h + $table_gap}]
 }
 
 # Configuration stores in mirrored pairs

@@ -1,0 +1,76 @@
+# ==============================================================================
+# route.tcl : global route, repair, fill, detailed route
+# ==============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+read_db $results/3_cts.odb
+set timing_corners {SS FF}
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set route_adjustment 0.25
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+set setup_margin 5
+set hold_margin  10
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The ASAP7 technology LEF holds no antenna rules, so this check passes by
+# construction and no diode cell exists to repair with
+check_antennas -report_file $reports/antenna.txt
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Fill goes in ahead of detailed routing, so the router sees its rails
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+set route_time_limit 3600
+
+detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit \
+  -verbose 1
+
+write_db  $results/4_route.odb
+write_def $results/4_route.def
