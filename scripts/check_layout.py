@@ -214,9 +214,10 @@ def check_macros(checks, design, masters, settings, core):
         checks.expect(0.25 <= share <= 0.42, "table column at about a third of the width",
                       f"{100 * share:.0f} %")
     table_height = masters[settings["table_master"]]["size"][1] * dbu
-    stacked = all(tables[index + 1][0] - tables[index][0] == round(table_height)
+    table_pitch = round(table_height + float(settings["table_gap"]) * dbu)
+    stacked = all(tables[index + 1][0] - tables[index][0] == table_pitch
                   for index in range(len(tables) - 1))
-    checks.expect(stacked, "branch tables abutted")
+    checks.expect(stacked, "branch tables stacked three M4 tracks apart")
     column_middle = (tables[0][0] + tables[-1][0] + table_height) / 2 if tables else 0
     core_middle = (core[1] + core[3]) / 2
     checks.expect(abs(column_middle - core_middle) < 0.1 * (core[3] - core[1]),
