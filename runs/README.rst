@@ -15,14 +15,19 @@ means that the stage did not produce the figure.
 
 .. table::
 
-   ====  ==========  ===============  =======  =======  ========  ========  =====  ========  ===============================
-   Run   Commit      Stage reached    WNS      TNS      Hold WNS  Overflow  DRC    Area      Record
-   ====  ==========  ===============  =======  =======  ========  ========  =====  ========  ===============================
-   r01   2526fac     synthesis        -178.2   -15210   --        --        --     13,954    ``r01_trial_synthesis.rst``
-   r02   253eee9     placement        -36.6    -36.6    --        --        --     10,901    ``r02_placement.rst``
-   ====  ==========  ===============  =======  =======  ========  ========  =====  ========  ===============================
+   ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
+   Run  Commit          Stage reached   WNS     TNS     Hold WNS  Overflow     DRC  Area    Record
+   ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
+   r01  2526fac         synthesis       -178.2  -15210  --        --           --   13,954  ``r01_trial_synthesis.rst``
+   r02  253eee9         placement       -36.6   -36.6   --        --           --   10,901  ``r02_placement.rst``
+   r03  14cfba0 + flow  whole sign-off  +35.6   0       +8.6      2 (derated)  3    12,660  ``r03_first_signoff.rst``
+   ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
 clocks and wires by fan-out, before any repair. The placement slack of r02
 is timed with placement parasitics, 5% derates and the constraints'
-uncertainty, with ideal clocks.
+uncertainty, with ideal clocks. From r03 on, slack is the sign-off
+command's, extracted, at SS for setup and FF for hold, and overflow counts
+global-route edges over the derated capacity (none over the real track
+count). The r03 layout was built from the flow stages before they were
+committed.
