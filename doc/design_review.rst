@@ -41,6 +41,7 @@ The findings are listed below with the test or run that covers each.
      - Run with a loop delay of several hundred beats and adaptation
        enabled in mid-stream, coefficients bit-exact against the model and
        converging on the testbench's amplifier model.
+       Testbench runs ``workload`` and ``interval2``.
    * - 2
      - 24 CORDIC iterations converge only within 99.9 degrees, so a
        phase-pass input such as -0.5 + 0.01j is not turned to the real axis
@@ -52,6 +53,7 @@ The findings are listed below with the test or run that covers each.
        model does the same.
      - Directed vectors in all four quadrants, on the axes and at the
        full-scale corners, bit-exact against the model.
+       Testbench run ``cordic``.
    * - 3
      - Nothing wrote the stores. The first update read unwritten R and p,
        and the first change to configuration 1 to 3 built tables from
@@ -67,6 +69,7 @@ The findings are listed below with the test or run that covers each.
        change match the model with no unknown value. A run with two
        branches on the same tap and delay sets DIAG_LOW and leaves the
        tables unchanged.
+       Testbench runs ``random_start``, ``diag`` and ``resets``.
    * - 4
      - A capture was skipped whenever the estimator was busy. With a stride
        of 491 beats at K = 5 and a loop delay above about 70 cycles, every
@@ -79,6 +82,7 @@ The findings are listed below with the test or run that covers each.
      - Workload run at the chosen K reporting at most 200 cycles per branch
        with no skipped capture, and a run at SOLVE_INTERVAL = 2 for
        function.
+       Testbench runs ``workload`` and ``interval2``.
    * - 5
      - A carrier change waited for the running update and let a formed
        vector run after it. At K = 6 this took 2,202 cycles, or 2,500 when
@@ -91,6 +95,7 @@ The findings are listed below with the test or run that covers each.
      - Runs that request a change at the start of an update, during a
        solve, during a rebuild, with no samples arriving and back to back,
        each within 2,000 cycles.
+       Testbench runs ``change`` and ``forward``.
    * - 6
      - A unit whose clock was gated off when the core reset arrived kept a
        stale write strobe through its synchronous reset and wrote a random
@@ -101,6 +106,8 @@ The findings are listed below with the test or run that covers each.
      - Core reset at the minimum length from a random start state with
        every unit idle, and the four-state reset simulation with no unknown
        control output.
+       Testbench runs ``resets``, ``reset_sweep`` and ``random_start``,
+       and the four-state reset check (``make reset-check``).
    * - 7
      - Skips, drops at a carrier change and the timing of solves depend on
        cycle timing and the phase of the clock crossing, so a model driven
@@ -110,6 +117,7 @@ The findings are listed below with the test or run that covers each.
        outcome and each solve's update count, and FLIP_BEAT.
      - Each adapting run replays the log into the model, including one
        with a carrier change during adaptation.
+       Every adapting testbench run, and ``change``.
    * - 8
      - The clock insertion from the west-edge pin to the far east corners
        (about 276 um) on the default clock wire, with three buffer levels
@@ -119,6 +127,7 @@ The findings are listed below with the test or run that covers each.
        the trunk, SRAM clock pins on the register tree.
      - The insertion and skew script after the first clock tree, at each
        corner.
+       The clock report of the flow (``make clocks``), runs r03 and r04.
    * - 9
      - The units as planned cost about 58,000 to 68,000 cells at K = 5, so
        the count nearest 50,000 is at K = 4 while the workload was fixed at
@@ -130,6 +139,7 @@ The findings are listed below with the test or run that covers each.
        workload run at the K that synthesis chose.
      - Cell count per unit from the first synthesis in the runs table, with
        the choice of K and any corrected planned size.
+       Run r01.
    * - A
      - With the old reset values R = delta I and p = 0, a solve before real
        training (zero feedback, for example) returned w = 0 and muted the
@@ -139,6 +149,7 @@ The findings are listed below with the test or run that covers each.
        returns unity.
      - Testbench run that solves right after reset with zero feedback and
        finds unity tables.
+       Testbench run ``random_start``.
    * - B
      - The correct FB_DELAY changed by one beat with the phase of the core
        reset.
@@ -147,6 +158,7 @@ The findings are listed below with the test or run that covers each.
        feedback stream must be beat-aligned with the output stream.
      - Reset run with resets at both phases and the same FB_DELAY,
        bit-exact.
+       Testbench run ``resets``.
    * - C
      - A rejected solve wrote zeros over the stored coefficients, and a
        later carrier change loaded them.
@@ -154,12 +166,14 @@ The findings are listed below with the test or run that covers each.
      - All diagonals are checked before any coefficient is written.
      - Diagonal run that changes carrier away and back after a rejected
        solve.
+       Testbench run ``diag``.
    * - D
      - A capture whose feedback beat arrived while the tap latch was
        occupied had nowhere to go.
      - Medium
      - The entry is popped and logged SKIPPED_LATE.
      - Workload run with a short stride.
+       Testbench run ``diag``.
    * - E
      - A solve falling due after a flip could load the old carrier's model
        into the new carrier's tables.
@@ -168,6 +182,7 @@ The findings are listed below with the test or run that covers each.
        and only a solve of the active configuration can refresh the tables.
      - Change run with a change requested during the update that completes
        the solve interval.
+       Testbench run ``change``.
    * - F
      - A change to the configuration being solved could load a mix of old
        and new coefficients.
@@ -175,3 +190,4 @@ The findings are listed below with the test or run that covers each.
      - The change waits for the running solve to end before reading.
      - Change run with a change to the estimator's own configuration during
        a solve.
+       Testbench run ``change``.

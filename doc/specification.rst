@@ -476,6 +476,12 @@ The figures for each K are listed below.
      - 196.6
      - 200.2
 
+The measured cycles of the RTL lie below these bounds. An update takes
+58 N + 6 cycles (702, 876 and 1,050), and a written solve takes 442, 583 and
+742 cycles at N = 12, 15 and 18. With these, SOLVE_INTERVAL = 5 already
+keeps every K within 200 (197.6, 198.5 and 199.7 cycles per branch), and
+the workload run of the testbench measures 189 at K = 4 with I = 16.
+
 The budget is 200 cycles per branch. SOLVE_INTERVAL = 16 keeps all three K
 within it with about 15 cycles to spare. Intervals from 7 up keep all
 three within 200, and 6 does so for K = 4 and 5 only, with less than one
@@ -509,7 +515,10 @@ alone. The initial contents are listed below.
 
 The value of p_0 makes p = R w hold for the initial w (unity gain on branch
 0, order 0), so a solve that runs before any real update returns unity
-instead of zero.
+instead of zero. Updates with zero feedback keep w near unity but not
+exactly at it, because the CORDIC passes of a zero row are exact only to
+within their truncation. The testbench measured a drift of at most 0.24%
+after six such updates and three solves, and holds it within 1%.
 
 7.2 Table Rebuild
 -----------------
@@ -803,12 +812,15 @@ The south band holds the feedback front end, the regressor, the QR array, the
 back-substitution unit and the cache controller.
 
 The four stores stand in one row against the south core edge, below the QR
-array. They are placed in mirrored pairs whose pins face a shared channel of
-about 10 um, which also holds each store's arbiter registers, and the row is
-about 89 um long. The K branch tables stand in a column at about a third of
-the width (x = 77 um), between the branch select stage and the multipliers,
-centred on the boundary of the two bands with the cache controller below
-them. The APB slave and the crossing sit at the west edge between the
+array, flush with the east core edge (x = 139 to 261 um in run r02). They are
+placed in mirrored pairs whose pins face a shared channel of 16.4 um, which
+leaves 14.26 um of tapped rows between the halos for the arbiter registers
+and the hold buffers of the macro inputs. The K branch tables stand in a
+column at a third of the width (x = 88 um), between the branch select stage
+and the multipliers, centred on the boundary of the two bands with the cache
+controller below them. The tables stand three M4 tracks (0.144 um) apart,
+because the lowest read-data pin of each lies 0.048 um above its edge and M4
+needs 0.072 um to the obstruction of the table below. The APB slave and the crossing sit at the west edge between the
 forward and feedback input groups.
 
 11.3 Pins
@@ -994,3 +1006,11 @@ about 55,000 to 58,000 placed cells at K = 4 and about 60,000 to 62,000 at
 K = 5, so K = 4 is nearest 50,000. If the trial synthesis at K = 4 is still
 well above 50,000, the planned size is corrected to the measured count, and
 the design is neither cut nor padded.
+
+The trial synthesis gave 77,236 cells at K = 4 with the hierarchy kept
+(74,805 flat, 15,539 registers), and placement 78,318. The estimate above
+missed mainly the feedback front end, whose capture log and queue are held
+in flip-flops (15,261 cells against the estimate), and the registers that
+are kept equal from reset. K = 4 is therefore kept, and the planned size is
+corrected to about 78,000 placed cells, within the ceiling of 100,000 in the
+limits.
