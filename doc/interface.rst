@@ -261,7 +261,7 @@ reset values are those after a core reset. An APB reset changes no register.
      - SOLVE_INTERVAL
      - RW
      - 8
-     - [7:0] updates per solve, 0 and 1 act as 2
+     - [7:0] updates per solve, 7 at least
    * - 0x01C
      - LAMBDA_SHIFT
      - RW
@@ -343,8 +343,9 @@ the estimator moves.
 6.3 Estimator Settings
 ----------------------
 
-SOLVE_INTERVAL, LAMBDA_SHIFT and DIAG_MIN read back the value written, and
-the clamp applies where the value is used. LAMBDA_SHIFT is read at the start
+A write of SOLVE_INTERVAL below 7 is stored as 7, and the register reads
+back the stored value. LAMBDA_SHIFT and DIAG_MIN read back the value
+written, and their clamps apply where the values are used. LAMBDA_SHIFT is read at the start
 of each update and DIAG_MIN at the start of each solve. The scheduling of
 updates, solves and estimator moves is given in the Pensford-DPD
 specification, section 7.4.

@@ -484,13 +484,18 @@ the workload run of the testbench measures 189 at K = 4 with I = 16.
 
 The budget is 200 cycles per branch. SOLVE_INTERVAL = 16 keeps all three K
 within it with about 15 cycles to spare. Intervals from 7 up keep all
-three within 200, and 6 does so for K = 4 and 5 only, with less than one
-cycle to spare. The reset value of SOLVE_INTERVAL is 8, which leaves about 6
-cycles per branch. At the minimum interval of 2 the solve share alone adds
-about 70 to 75 cycles per branch, and a run at that interval checks
-function, not this budget. The update alone takes 176, 176 and 175 cycles
+three within 200 by the bound, and 6 does so for K = 4 and 5 only, with
+less than one cycle to spare. The register therefore holds 7 at least: a
+write below 7 is stored, and read back, as 7. The reset value of 8 leaves
+about 6 cycles per branch. The update alone takes 176, 176 and 175 cycles
 per branch, nearly the same for all K, because its length grows with
 N = 3K.
+
+A solve commanded by COMMAND.SOLVE is outside the interval count. It
+occupies the estimator for one solve (442, 583 and 742 cycles at N = 12, 15
+and 18), during which no update starts, so each commanded solve adds that
+time once to the update schedule. Software that commands solves more often
+than every seventh update gives up the budget of 200 cycles per branch.
 
 7 Cache Controller
 ==================
@@ -618,7 +623,7 @@ The controller starts an update when a full vector buffer exists, no update
 or solve is running, INIT_DONE is set and no change is pending. The update
 runs on the estimator configuration EST_CFG. A solve starts between updates
 only, and never while a change is pending, when the updates folded into
-EST_CFG since the last solve or move reach SOLVE_INTERVAL (2 at least), or on
+EST_CFG since the last solve or move reach SOLVE_INTERVAL (7 at least), or on
 COMMAND.SOLVE.
 
 The estimator moves when no update or solve is running and EST_CFG differs

@@ -73,6 +73,9 @@ module dpd_regs #(
 
   localparam logic [31:0] ID_VALUE = 32'h50440100 + 32'(K);
 
+  // Below 7 updates per solve, K = 6 misses 200 update cycles per branch
+  localparam logic [7:0] SOLVE_INTERVAL_MIN = 8'd7;
+
   // register index, bits 7:2 of the address
   localparam logic [5:0] R_ID             = 6'h00;
   localparam logic [5:0] R_CTRL           = 6'h01;
@@ -206,7 +209,8 @@ module dpd_regs #(
             update_stride <= reg_wdata[15:0];
           end
           R_SOLVE_INTERVAL: begin
-            solve_interval_raw <= reg_wdata[7:0];
+            solve_interval_raw <= (reg_wdata[7:0] < SOLVE_INTERVAL_MIN) ? SOLVE_INTERVAL_MIN
+                                                                         : reg_wdata[7:0];
           end
           R_LAMBDA_SHIFT: begin
             lambda_shift_raw <= reg_wdata[3:0];
@@ -247,7 +251,7 @@ module dpd_regs #(
       lambda_shift   <= 4'd7;
       diag_min       <= 24'h000400;
     end else begin
-      solve_interval <= (solve_interval_raw < 8'd2) ? 8'd2 : solve_interval_raw;
+      solve_interval <= solve_interval_raw;
       if (lambda_shift_raw < 4'd2) begin
         lambda_shift <= 4'd2;
       end else if (lambda_shift_raw > 4'd12) begin
