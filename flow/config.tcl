@@ -41,11 +41,14 @@ foreach master $macro_masters {
 set site              asap7sc7p5t
 set row_height        0.270
 set site_width        0.054
-set target_util       0.54
+# Outline frozen with the RTL: 54% starting utilization and 2.5:1 gave a
+# core of 4,786 sites by 373 rows (258.444 x 100.710 um) and, with the
+# margin, a die of 262.764 x 105.030 um. The column pitch of the top is the
+# die height.
+set core_sites        4786
+set core_rows         373
+set max_start_util    0.58
 set aspect            2.5
-# 2.16 um is a whole number of rows, sites and M4 tracks, so macros placed
-# on that step in y keep their M4 pins on track. In x the step is a whole
-# number of sites and M5 tracks.
 set core_margin       2.160
 set macro_step_y      2.160
 set table_gap         0.144
@@ -96,11 +99,15 @@ set m7_width          0.544
 set m7_pitch          21.600
 set m7_offset         2.000
 set m8_width          1.600
-set m8_pitch          21.600
-set m8_offset         4.000
+set m8_pitch          5.400
+set m8_offset         1.000
 set m9_width          1.600
 set m9_pitch          21.600
 set m9_offset         6.000
+set macro_m5_pitch    2.160
+set macro_strap_offset 0.300
+set table_m6_m7_pitch 2.160
+set store_m6_m7_pitch 4.320
 set m6_m7_cut_pitch   0.078
 set m7_m8_cut_pitch   0.078
 set m8_m9_cut_pitch   0.114
@@ -127,3 +134,40 @@ set scan_en_port      scan_en
 # ------------------------------------------------------------------------------
 
 set place_density     0.62
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# About 1% of the cells, in groups of ten gates and two flops on a 12 x 6 grid
+set spare_columns       12
+set spare_rows          6
+set spare_macro_margin  3.0
+set spare_gate_sets     {
+  {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R}
+  {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R AOI21x1_ASAP7_75t_R
+   OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R}
+}
+set spare_flops         2
+set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_tie           TIELOx1_ASAP7_75t_R
+set spare_clock         clk
+
+# ------------------------------------------------------------------------------
+# Static drop
+# ------------------------------------------------------------------------------
+
+# Ohms a square, or a cut, from the kit's resistance per micron at minimum
+# width; M8 and M9 take M7's value
+set ir_ohms {
+  M1 1.268  M2 0.832  M3 0.654  M4 0.487  M5 0.463  M6 0.380  M7 0.401
+  M8 0.401  M9 0.401
+  V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2    V7 8.2
+  V8 6.3
+}
+set supply_volts      0.70
+set ir_top_layer      M9
+set ir_input_activity 0.1
+# Workload power at TT in the last whole sign-off run (r04)
+set ir_workload_mw    60.2
+set macro_watts       {fakeram7_64x28 0.6e-3 fakeram_256x64 2.0e-3}

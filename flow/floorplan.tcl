@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Core size
+# Fit in the frozen core
 # ------------------------------------------------------------------------------
 
 set cell_area  0.0
@@ -26,18 +26,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_util}]
+set start_util [expr {($cell_area + $macro_area) / ($core_sites * $site_width * $core_rows * $row_height)}]
+if {$start_util > $max_start_util} {
+  error [format "netlist needs %.1f%% of the frozen core" [expr {100.0 * $start_util}]]
+}
 
-# Die of aspect 2.5 whose core, one margin inside it, has the area above
 set m $core_margin
-set a $aspect
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows  [expr {int(round(($die_height - 2.0 * $m) / $row_height))}]
-set sites [expr {int(round(($a * $die_height - 2.0 * $m) / $site_width))}]
-
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $m
+initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $m
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -57,6 +52,7 @@ puts $summary [format "%-22s %10.1f um2" "core area" [expr {($core_ux - $core_lx
 puts $summary [format "%-22s %10.3f x %.3f um" "core" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 puts $summary [format "%-22s %10.3f x %.3f um" "die" $die_w $die_h]
 puts $summary [format "%-22s %10.3f" "die aspect" [expr {$die_w / $die_h}]]
+puts $summary [format "%-22s %10.1f %%" "starting utilization" [expr {100.0 * $start_util}]]
 
 # ------------------------------------------------------------------------------
 # Macros

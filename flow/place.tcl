@@ -28,6 +28,13 @@ repair_design
 # ------------------------------------------------------------------------------
 
 global_placement -incremental -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
+
 detailed_placement
 check_placement -verbose
 

@@ -21,6 +21,7 @@ WEST_PINS = ("fwd_in_", "fb_in_", "apb_", "clk", "rst_n", "scan_en", "test_mode"
 EAST_PINS = ("fwd_out_", "scan_out")
 CHAIN_COUNT = 16
 APB_CHAIN = 15
+SPARE_PREFIX = "spare_"
 TAP_REACH_UM = 30.0
 MAX_SLVT_SHARE = 0.28
 
@@ -164,12 +165,24 @@ def check_outline(checks, design, masters, settings):
     aspect = float(settings["aspect"])
     checks.expect(abs(width / height - aspect) < 0.02 * aspect,
                   "outline 2.5:1, long axis west to east", f"{width:.2f} x {height:.2f} um")
+    margin = float(settings["core_margin"])
+    frozen_width = int(settings["core_sites"]) * float(settings["site_width"]) + 2 * margin
+    frozen_height = int(settings["core_rows"]) * float(settings["row_height"]) + 2 * margin
+    checks.expect(abs(width - frozen_width) < 1e-3 and abs(height - frozen_height) < 1e-3,
+                  "die is the frozen outline",
+                  f"{width:.3f} x {height:.3f} um against {frozen_width:.3f} x {frozen_height:.3f}")
 
     rows = design["rows"]
     row_height = round(float(settings["row_height"]) * dbu)
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows) + row_height)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
+    core_origin = (round(margin * dbu), round(margin * dbu))
+    checks.expect(core[:2] == core_origin and len({row[1] for row in rows}) == int(settings["core_rows"])
+                  and (core[2] - core[0]) == round(int(settings["core_sites"]) * float(settings["site_width"]) * dbu),
+                  "core is the frozen one, one margin inside the die",
+                  f"{(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um, "
+                  f"{len({row[1] for row in rows})} rows")
     placed = 0.0
     for component in design["components"].values():
         size = masters[component["master"]]["size"]
@@ -356,7 +369,8 @@ def check_scan(checks, design, masters, settings):
             net_of_pin[(inst, pin)] = net
             if inst == "PIN":
                 net_of_pin[unescape(pin)] = net
-    scan_flops = {name for name, part in design["components"].items() if part["master"].startswith("SDFH")}
+    scan_flops = {name for name, part in design["components"].items()
+                  if part["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
     plain_flops = [name for name, part in design["components"].items()
                    if part["master"].startswith(("DFF", "DHL", "DLL"))]
     checks.expect(all(design["components"][name]["master"].startswith("DFFASRHQN") for name in plain_flops)
@@ -431,8 +445,34 @@ def check_scan(checks, design, masters, settings):
     checks.expect(0 < fanout <= 64, "scan_en buffered into a tree", f"port drives {fanout} pins")
 
 
+def check_spares(checks, design, masters, core):
+    dbu = design["dbu"]
+    spares = {name: part for name, part in design["components"].items() if name.startswith(SPARE_PREFIX)}
+    cells = sum(1 for name, part in design["components"].items()
+                if masters[part["master"]]["class"] == "CORE" and not part["master"].startswith(("TAPCELL", "FILLER")))
+    share = len(spares) / max(cells, 1)
+    checks.expect(0.008 <= share <= 0.015, "spare cells about 1 % of the cells",
+                  f"{len(spares)} of {cells}, {100 * share:.2f} %")
+
+    middle = (core[1] + core[3]) / 2
+    north = sum(1 for part in spares.values() if part["at"][1] >= middle)
+    checks.expect(0 < north < len(spares), "spare cells in both bands",
+                  f"{north} north, {len(spares) - north} south")
+
+    tie_nets = {net for net, connections in design["nets"].items()
+                if any(inst.startswith(SPARE_PREFIX) and design["components"][inst]["master"].startswith("TIELO")
+                       for inst, _ in connections if inst in design["components"])}
+    loose = []
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst in spares and not spares[inst]["master"].startswith("TIE") and pin not in ("Y", "QN", "CLK") \
+                    and net not in tie_nets:
+                loose.append(f"{inst}/{pin}")
+    checks.expect(not loose, "spare inputs tied low", " ".join(loose[:4]))
+
+
 def check_unread(checks, design, masters):
-    """Every cell but taps and macros drives at least one load."""
+    """Every cell but taps, macros and spares drives at least one load."""
     load_count = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -440,7 +480,8 @@ def check_unread(checks, design, masters):
     unread = []
     for name, part in design["components"].items():
         master = masters[part["master"]]
-        if master["class"] == "BLOCK" or part["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+        if master["class"] == "BLOCK" or part["master"].startswith(("TAPCELL", "FILLER", "DECAP")) \
+                or name.startswith(SPARE_PREFIX):
             continue
         outputs = [pin for pin, direction in master["pins"].items() if direction == "OUTPUT"]
         if outputs and all(load_count.get((name, pin), 0) == 0 for pin in outputs):
@@ -503,6 +544,7 @@ def main():
     check_taps(checks, design, masters, settings)
     check_scan(checks, design, masters, settings)
     check_unread(checks, design, masters)
+    check_spares(checks, design, masters, core)
     check_vt(checks, design)
     check_layers(checks, design, settings)
 
