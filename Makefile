@@ -25,8 +25,8 @@ export SHIFT_SDC
 export NETLIST      := $(SYNTH)/$(TOP).v
 export PNR_DIR      := $(PNR)
 
-.PHONY: all synth units floorplan place timing cts route finish gds clocks slack \
-        equivalence check early picture routed-picture signoff model bench ci clean FORCE
+.PHONY: all synth units floorplan place timing cts route finish gds clocks slack ir \
+        equivalence check check-fails early picture routed-picture signoff model bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds clocks slack picture routed-picture check
@@ -40,7 +40,7 @@ all: gds clocks slack picture routed-picture check
 STAMP_synth     := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 STAMP_floorplan := $(NETLIST) flow/config.tcl flow/libraries.tcl flow/floorplan.tcl \
                    flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
-STAMP_place     := $(PNR)/1_floorplan.odb $(SDC_FILES) flow/config.tcl \
+STAMP_place     := $(PNR)/1_floorplan.odb $(SDC_FILES) flow/config.tcl flow/spares.tcl \
                    flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl
 STAMP_timing    := $(PNR)/2_place.odb $(SDC_FILES) flow/timing.tcl
 STAMP_equivalence := $(PNR)/2_place.v $(SYNTH)/$(TOP).v $(RTL_FILES) $(EQ_INPUTS)
@@ -172,6 +172,38 @@ $(REPORTS)/slack_$(REPORT_STAGE)_%.txt: $(PNR)/$(REPORT_STAGE).odb $(STAMPS)/rep
 	    $(call route_step,flow/slack_report.tcl,$(PNR)/logs/slack_$(REPORT_STAGE)_$*.log)
 
 # ------------------------------------------------------------------------------
+# Static drop
+# ------------------------------------------------------------------------------
+
+# An estimate at TT on any stage from placement on (IR_STAGE), fed at the M9
+# supply pins, with maps of drop and power density. IR_POWER may name a file
+# of instance power (name,watts) in place of the scaled default activity.
+IR_STAGE   ?= 2_place
+IR_POWER   ?=
+IR_DIR     := $(PNR)/ir
+IR_MACROS  := --macro-size fakeram7_64x28=14.63x6.0 --macro-size fakeram_256x64=16.72x42.0
+STAMP_ir    = $(PNR)/$(IR_STAGE).odb flow/config.tcl flow/ir_estimate.tcl $(IR_POWER)
+
+ir: $(REPORTS)/ir_$(IR_STAGE).txt
+
+$(STAMPS)/ir.sum: $(PNR)/$(IR_STAGE).odb
+
+$(REPORTS)/ir_$(IR_STAGE).txt: $(STAMPS)/ir.sum scripts/ir_summary.py scripts/ir_map.py
+	@mkdir -p $(IR_DIR)
+	for net in VDD VSS; do \
+	    IR_ODB=$(PNR)/$(IR_STAGE).odb IR_NET=$$net IR_OUT=$(IR_DIR)/$(IR_STAGE)_$$net IR_POWER=$(IR_POWER) \
+	    $(call route_step,flow/ir_estimate.tcl,$(PNR)/logs/ir_$(IR_STAGE)_$$net.log) || exit 1; \
+	done
+	python3 scripts/ir_summary.py --supply 0.7 VDD=$(IR_DIR)/$(IR_STAGE)_VDD.voltage.csv > $@.new
+	python3 scripts/ir_summary.py --supply 0.0 VSS=$(IR_DIR)/$(IR_STAGE)_VSS.voltage.csv | tail -n 1 >> $@.new
+	python3 scripts/ir_map.py --voltage $(IR_DIR)/$(IR_STAGE)_VDD.voltage.csv --supply 0.7 \
+	    --power $(or $(IR_POWER),$(IR_DIR)/$(IR_STAGE)_VDD.power.csv) --def $(PNR)/$(IR_STAGE).def \
+	    $(IR_MACROS) --drop-png $(BUILD)/$(TOP)_ir_drop_$(IR_STAGE).png \
+	    --power-png $(BUILD)/$(TOP)_power_$(IR_STAGE).png >> $@.new
+	mv $@.new $@
+	cat $@
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -187,6 +219,15 @@ $(EQ_DIR)/passed: $(STAMPS)/equivalence.sum
 
 check: $(PNR)/2_place.def
 	python3 scripts/check_layout.py --def $(PNR)/2_place.def --config flow/config.tcl
+
+# The layout check seen failing on a die one row taller than the frozen one
+check-fails: $(PNR)/2_place.def
+	@mkdir -p $(BUILD)/checks/layout_broken
+	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \1 106110 ) ;/' $(PNR)/2_place.def \
+	    > $(BUILD)/checks/layout_broken/2_place.def
+	! python3 scripts/check_layout.py --def $(BUILD)/checks/layout_broken/2_place.def \
+	    --config flow/config.tcl > $(BUILD)/checks/layout_broken/check.log
+	grep 'FAIL  die is the frozen outline' $(BUILD)/checks/layout_broken/check.log
 
 early: $(PNR)/2_place.def
 	$(early_run)
@@ -232,7 +273,7 @@ bench:
 
 # The test command of the README: model, testbench, the flow through
 # placement, equivalence, the early sign-off run and the layout check
-ci: model bench place timing equivalence early check
+ci: model bench place timing equivalence early check check-fails
 
 # ------------------------------------------------------------------------------
 # Housekeeping

@@ -35,12 +35,26 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # ------------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ------------------------------------------------------------------------------
 
-# The core's M5 straps run over every macro and take its M4 supply stripes
-define_pdn_grid -name macros -macro -default -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+# A table draws about 3.4 mW and a store about 4.8 mW on the workload, many
+# times the density of the logic. Each macro therefore gets its own M5, M6
+# and M7 straps, dense enough to take the current of its M4 stripes straight
+# up to the M8 straps, which cross every macro at their pitch.
+foreach {grid cells m6_m7_pitch} [list tables $table_master $table_m6_m7_pitch \
+                                       stores $store_master $store_m6_m7_pitch] {
+  define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE -halo 0
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -pitch $macro_m5_pitch \
+    -offset $macro_strap_offset
+  add_pdn_stripe -grid $grid -layer M6 -width $m6_width -pitch $m6_m7_pitch \
+    -offset $macro_strap_offset
+  add_pdn_stripe -grid $grid -layer M7 -width $m7_width -pitch $m6_m7_pitch \
+    -offset $macro_strap_offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
+}
 
 pdngen
