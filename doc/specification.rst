@@ -801,10 +801,14 @@ derived from the cell area.
    A_{\mathrm{core}} = \frac{A_{\mathrm{cells}} + 3248\ \mu\mathrm{m}^2}{0.54}, \qquad
    W = \sqrt{2.5\, A_{\mathrm{core}}}, \qquad H = W / 2.5
 
-The present estimate of cell area is about 8,200 um2 (13,700 registers at
-0.29 um2 and about 38,800 other cells at 0.11 um2). It gives a core of
-about 21,200 um2, that is about 230 x 92 um. The trial synthesis replaces
-the estimate, and the outline is recomputed from its area.
+The trial synthesis gave 10,908 um2 of cells at K = 4 (run r01 and the
+placement that followed), which with 3,160 um2 of macros and 54% gives a
+core of 26,028 um2. On the site and row grid this is 4,786 sites by 373
+rows, 258.444 x 100.710 um, and with a margin of 2.16 um on each side the
+die is 262.764 x 105.030 um (27,598 um2). This outline was frozen with the
+RTL. It no longer follows the netlist, because the SoC stacks the instances
+in a column at a pitch of 105.030 um. A later netlist must fit it, and the
+floorplan stops when one needs more than 58% of the core.
 
 11.2 Floorplan
 --------------
@@ -856,32 +860,47 @@ The west edge carries 171 pins and the east edge 49.
 11.4 Power Grid
 ---------------
 
-The grid has M1 and M2 rails on the cell rows, M5 and M6 straps that also
-cross the macros' M4 supply stripes, and M8 and M9 straps that are the
-block's supply pins. The M9 straps run the full height at the same x in
-all instances, so they join across the stack by abutment, and the M8 straps
-reach the west and east edges, where the top's grid joins them.
+The grid has M1 and M2 rails on the cell rows, M5 and M6 straps at 5.4 um,
+M7 straps at 21.6 um, and M8 and M9 straps that are the block's supply
+pins. The M9 straps run the full height at a pitch of 21.6 um and at the
+same x in all instances, so they join across the stack by abutment. The M8
+straps run at 5.4 um from the west to the east edge, where the top's grid
+joins them. M8 carries no signal, so its density costs no routing track.
 
-The static IR drop must be at most 2% per rail. This is this level's share,
-measured from the block's own supply pins, because the drops of the SoC grid
-and of this block add. At the nominal 0.7 V it is 14 mV on VDD and 14 mV on
-VSS. The current is derived from the figures below.
+Each macro has a grid of its own over its outline. M5 straps at 2.16 um
+cross its M4 supply stripes, and M6 and M7 straps (2.16 um over the tables,
+4.32 um over the stores) take the current to the M8 straps, which cross
+every macro at their pitch. These grids have no halo, so the core straps
+reach the rows beside each macro.
 
-* The four stores draw 2.0 mW each and the K tables 0.6 mW each, 10.4 mW at
-  K = 4.
-* The logic draws about 20 mW on the present estimate, half of it in the
-  clock tree and registers. The figure from the workload run replaces it.
-* The total is about 30 mW, or 43 mA at 0.7 V.
+The static IR drop must be at most 2% per rail, that is 14 mV at 0.7 V. This
+is this level's share, measured from the block's own M9 supply pins,
+because the drops of the SoC grid and of this block add. The current comes
+from the workload run. The block draws about 60 mW at TT, of which each
+table takes about 3.4 mW (its Liberty power and an allowance of 0.6 mW) and
+each store about 4.8 mW (2.0 mW allowance). The column of four tables
+therefore carries about 39 uW/um2 on 351 um2, against 2.2 uW/um2 for the
+whole block. With only the core grid this column dropped 30.8 mV (run r04),
+nearly all of it on the M6 and M7 straps around it. With the macro grids
+the drop is about 5 mV on either rail (run r05).
 
-The store row carries about 2.1 uW/um2 against about 1.2 uW/um2 for the
-logic, and the straps over the stores carry the most current. The drop is
-shared out as 3 mV for the rails and their vias, 5 mV for the M5 and M6
-straps, 4 mV for the M8 and M9 straps and 2 mV for the macro stripes. With M5
-straps at the kit's cell-grid pitch of 2.16 um, a rail segment between two
-straps drops well under 0.1 mV. The M5 and M6 strap pitch is therefore set
-by the macros and the via stacks rather than by the rails.
+11.5 Spare Cells
+----------------
 
-11.5 Clock Tree
+A released block gets metal-only changes, so spare cells are placed with
+the logic. There are 58 groups of ten gates and two scan flops, 870 cells
+with their tie cells, or 1.1% of the cells. Each group holds two NAND2, two
+NOR2, two INV, a BUF, an AOI21, an OAI21 and an XOR2 of the x1 and x2
+sizes, and two SDFHx1. The groups stand on a 12 by 6 grid over the core,
+leaving out points within 3 um of a macro, so that 35 of them lie in the
+north half and 23 in the south half, and the legalizer puts each group in
+the free sites nearest its point. All inputs are tied low through tie cells
+of the group. The gates and ties are dont_touch. The flops hang on ``clk``
+and are balanced by the clock tree, so that a change can use them without a
+new clock route. They stay off the scan chains. Their instance names begin
+with ``spare_``.
+
+11.6 Clock Tree
 ---------------
 
 The clock enters at the middle of the west edge and runs east along a trunk
@@ -917,7 +936,7 @@ corner is listed below.
 The insertion delay must be at most 350 ps and the skew at most 80 ps at
 each corner. The ``apb_pclk`` tree serves only the west-edge APB logic.
 
-11.6 Cells and Routing
+11.7 Cells and Routing
 ----------------------
 
 SLVT cells must be at most 28% of all cells, for the leakage budget of the

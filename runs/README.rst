@@ -22,6 +22,7 @@ means that the stage did not produce the figure.
    r02  253eee9         placement       -36.6   -36.6   --        --           --   10,901  ``r02_placement.rst``
    r03  14cfba0 + flow  whole sign-off  +35.6   0       +8.6      2 (derated)  3    12,660  ``r03_first_signoff.rst``
    r04  40f445d         whole sign-off  +39.3   0       +7.8      2 (derated)  0    12,686  ``r04_signoff.rst``
+   r05  61037b9         placement       +12.0   0       --        --           --   12,483  ``r05_ir_trace.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
