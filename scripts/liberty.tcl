@@ -1,5 +1,5 @@
 # ==============================================================================
-# liberty.tcl : timing view of the block at one corner
+# liberty.tcl : timing view of the block in one mode and corner
 # ==============================================================================
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
@@ -10,7 +10,6 @@ read_spef $::env(VIEW_SPEF)
 # level's own driver twice
 set ::writing_timing_view 1
 set ::clock_tree_built    1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(VIEW_MODE_SDC)
 
-write_timing_model -library_name pensford_dpd_[string tolower $corner] \
-  -cell_name pensford_dpd $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name pensford_dpd $::env(VIEW_LIB)

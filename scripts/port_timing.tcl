@@ -21,7 +21,7 @@ set ::clock_tree_built    0
 # None of the other bounds lies on a port path.
 rename set_max_delay sdc_set_max_delay
 proc set_max_delay {args} {}
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(VIEW_MODE_SDC)
 rename set_max_delay {}
 rename sdc_set_max_delay set_max_delay
 set_propagated_clock [all_clocks]
