@@ -9,6 +9,7 @@ import re
 import sys
 
 CORNERS = ("ss", "tt", "ff")
+MODES = (("func", "liberty"), ("shift", "liberty_shift"))
 
 
 def read(path):
@@ -66,18 +67,19 @@ def main():
 
     # Liberty
     liberty_rows = []
-    for corner in CORNERS:
-        found = match(r"compare_liberty: (\w+): (\d+) values, worst difference ([-+.\d]+) ps at (.*), limit",
-                      read(checks / f"liberty/compare_{corner}.log"), f"{corner} comparison")
-        passed = (checks / f"liberty/passed_{corner}").exists()
-        liberty_rows.append((found.group(1), found.group(2), found.group(3), found.group(4),
-                             "pass" if passed else "FAIL"))
+    for mode, folder in MODES:
+        for corner in CORNERS:
+            found = match(r"compare_liberty: (\w+) (\w+): (\d+) values, worst difference ([-+.\d]+) ps at (.*), limit",
+                          read(checks / folder / f"compare_{corner}.log"), f"{mode} {corner} comparison")
+            passed = (checks / folder / f"passed_{corner}").exists()
+            liberty_rows.append((*found.groups(), "pass" if passed else "FAIL"))
 
     # Bad inputs
     failing_rows = []
     for name, folder in (("Chain 5 with one flop bypassed", "scan_broken"),
                          ("RTL without the fwd_out_tvalid reset", "reset_broken"),
-                         ("SS view with one setup arc moved by 20 ps", "liberty_broken")):
+                         ("SS view with one setup arc moved by 20 ps", "liberty_broken"),
+                         ("FF shift view with one hold arc moved by 20 ps", "liberty_shift_broken")):
         seen = (checks / folder / "failed").exists()
         failing_rows.append((name, "failed as required" if seen else "NOT SEEN"))
 
@@ -87,9 +89,9 @@ def main():
         table(("Chain", "Clock", "Length", "Output", "Bits compared", "Result"), chain_rows),
         "Both resets were held for 32 clk and 6 apb_pclk cycles from an all-X start.",
         table(("Design", "Valid beats", "Reads", "Faults", "Result"), reset_rows),
-        "Each Liberty view was compared with the flat netlist and its SPEF, "
-        "with a limit of 10 ps.",
-        table(("Corner", "Values", "Worst (ps)", "At", "Result"), liberty_rows),
+        "Each Liberty view was compared with the flat netlist and its SPEF "
+        "under the constraints of its own mode, with a limit of 10 ps.",
+        table(("Mode", "Corner", "Values", "Worst (ps)", "At", "Result"), liberty_rows),
         "Each check was run once on a bad input.",
         table(("Bad input", "Outcome"), failing_rows),
     ]) + "\n"

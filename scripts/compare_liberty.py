@@ -261,6 +261,7 @@ def netlist_timing(path):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--mode", required=True, help="constraint mode of the view, func or shift")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--netlist-timing", required=True)
@@ -268,15 +269,16 @@ def main():
     parser.add_argument("--limit", type=float, default=10.0, help="largest difference in ps")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    label = f"{args.mode} {args.corner}"
 
     try:
         view = view_timing(args.liberty, args.load)
         flat = netlist_timing(args.netlist_timing)
     except (LibertyError, OSError, ValueError) as fault:
-        sys.exit(f"compare_liberty: {args.corner}: {fault}")
+        sys.exit(f"compare_liberty: {label}: {fault}")
 
     if not view or not flat:
-        sys.exit(f"compare_liberty: {args.corner}: nothing to compare")
+        sys.exit(f"compare_liberty: {label}: nothing to compare")
 
     rows = []
     faults = 0
@@ -301,14 +303,14 @@ def main():
                      f"{'view ps':>10s} {'flat ps':>10s} {'diff':>8s}\n")
         report.write("\n".join(rows) + "\n")
 
-    summary = (f"compare_liberty: {args.corner}: {len(rows)} values, worst difference "
+    summary = (f"compare_liberty: {label}: {len(rows)} values, worst difference "
                f"{worst[0]:+.2f} ps at {' '.join(worst[1])}, limit {args.limit:.0f} ps")
     print(summary)
     if faults:
         for row in rows:
             if row.endswith("FAIL") or "missing" in row:
                 print(f"  {row}")
-        sys.exit(f"compare_liberty: {args.corner}: {faults} values differ or are missing")
+        sys.exit(f"compare_liberty: {label}: {faults} values differ or are missing")
 
 
 if __name__ == "__main__":
