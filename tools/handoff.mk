@@ -23,6 +23,7 @@ CELL_MODELS     := $(CHECKS)/cells/asap7_cells.v
 PROJECT_MODELS  := $(sort $(wildcard rtl/models/*.sv))
 HANDOFF_NETLIST := $(VIEWS)/$(TOP).v
 STITCH_REPORT   := $(PNR)/reports/scan_chains.txt
+SHIFT_SDC_FILES := $(SHIFT_SDC) $(filter-out $(FUNC_SDC),$(SDC_FILES))
 
 # The views follow the database through a content stamp, so that asking for
 # a view never starts the layout flow again
@@ -38,13 +39,14 @@ view_step = $(ROUTER) -threads $(VIEW_THREADS) -no_splash -no_init -exit $(1) > 
 simulate  = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(VIEW_THREADS) \
             --build-threads $(VIEW_THREADS) $(3) > $(4) 2>&1
 
-.PHONY: views lef liberty spef handoff-sdc handoff-netlist \
-        scan-flush reset-check reset-check-netlist liberty-compare \
+.PHONY: views lef liberty liberty-shift spef handoff-sdc handoff-netlist \
+        scan-flush reset-check reset-check-netlist liberty-compare liberty-compare-shift \
         checks-seen-failing handoff-checks
 
-views: lef liberty spef handoff-sdc handoff-netlist
+views: lef liberty liberty-shift spef handoff-sdc handoff-netlist
 lef: $(VIEWS)/$(TOP).lef
 liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+liberty-shift: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
 spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 handoff-sdc: $(VIEWS)/$(TOP).sdc
 handoff-netlist: $(HANDOFF_NETLIST)
@@ -53,10 +55,12 @@ scan-flush: $(CHECKS)/scan/passed
 reset-check: $(CHECKS)/reset/passed
 reset-check-netlist: $(CHECKS)/reset_netlist/passed
 liberty-compare: $(foreach corner,$(VIEW_CORNERS),$(CHECKS)/liberty/passed_$(corner))
+liberty-compare-shift: $(foreach corner,$(VIEW_CORNERS),$(CHECKS)/liberty_shift/passed_$(corner))
 checks-seen-failing: $(CHECKS)/scan_broken/failed $(CHECKS)/reset_broken/failed \
-                     $(CHECKS)/liberty_broken/failed
+                     $(CHECKS)/liberty_broken/failed $(CHECKS)/liberty_shift_broken/failed
 
-handoff-checks: scan-flush reset-check reset-check-netlist liberty-compare checks-seen-failing
+handoff-checks: scan-flush reset-check reset-check-netlist liberty-compare liberty-compare-shift \
+                checks-seen-failing
 	python3 scripts/check_summary.py --checks $(CHECKS) --out $(CHECKS)/summary.rst
 	@cat $(CHECKS)/summary.rst
 
@@ -81,9 +85,18 @@ $(VIEWS)/$(TOP)_%.spef: $(HANDOFF_STAMP) scripts/parasitics.tcl
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(HANDOFF_STAMP) $(SDC_FILES) \
     scripts/liberty.tcl scripts/corner_libraries.tcl
 	@mkdir -p $(VIEWS)/logs
-	VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(call upper_corner,$*) \
-	VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_LIB=$@ \
+	VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(call upper_corner,$*) VIEW_MODE_SDC=$(FUNC_SDC) \
+	VIEW_LIBRARY=$(TOP)_$* VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_LIB=$@ \
 	$(call view_step,scripts/liberty.tcl,$(VIEWS)/logs/liberty_$*.log)
+
+# Shift mode, which the top times through the column of instances. The
+# shorter stem picks this rule over the functional one.
+$(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef $(HANDOFF_STAMP) $(SHIFT_SDC_FILES) \
+    scripts/liberty.tcl scripts/corner_libraries.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(call upper_corner,$*) VIEW_MODE_SDC=$(SHIFT_SDC) \
+	VIEW_LIBRARY=$(TOP)_shift_$* VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_LIB=$@ \
+	$(call view_step,scripts/liberty.tcl,$(VIEWS)/logs/liberty_shift_$*.log)
 
 # ------------------------------------------------------------------------------
 # Cell models for gate-level simulation
@@ -166,13 +179,13 @@ $(CHECKS)/reset_broken/failed: $(RTL_FILES) $(PROJECT_MODELS) tests/reset/reset_
 $(CHECKS)/liberty/ports_%.txt: $(HANDOFF_NETLIST) $(VIEWS)/$(TOP)_%.spef $(SDC_FILES) \
     scripts/port_timing.tcl scripts/corner_libraries.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=$(call upper_corner,$*) VIEW_NETLIST=$(HANDOFF_NETLIST) \
+	VIEW_CORNER=$(call upper_corner,$*) VIEW_MODE_SDC=$(FUNC_SDC) VIEW_NETLIST=$(HANDOFF_NETLIST) \
 	VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_PORT_TIMING=$@ \
 	$(call view_step,scripts/port_timing.tcl,$(CHECKS)/liberty/ports_$*.log)
 
 $(CHECKS)/liberty/passed_%: $(VIEWS)/$(TOP)_%.lib $(CHECKS)/liberty/ports_%.txt \
     scripts/compare_liberty.py
-	python3 scripts/compare_liberty.py --corner $(call upper_corner,$*) \
+	python3 scripts/compare_liberty.py --mode func --corner $(call upper_corner,$*) \
 	    --liberty $(VIEWS)/$(TOP)_$*.lib --netlist-timing $(CHECKS)/liberty/ports_$*.txt \
 	    --load $(PORT_LOAD) --report $(CHECKS)/liberty/compare_$*.txt \
 	    > $(CHECKS)/liberty/compare_$*.log 2>&1; status=$$?; \
@@ -186,11 +199,47 @@ $(CHECKS)/liberty_broken/failed: $(VIEWS)/$(TOP)_ss.lib $(CHECKS)/liberty/ports_
 	python3 scripts/shift_liberty_arc.py --liberty $(VIEWS)/$(TOP)_ss.lib \
 	    --pin 'fwd_in_tdata[0]' --timing-type setup_rising --shift 20 \
 	    --out $(CHECKS)/liberty_broken/$(TOP)_ss.lib
-	! python3 scripts/compare_liberty.py --corner SS \
+	! python3 scripts/compare_liberty.py --mode func --corner SS \
 	    --liberty $(CHECKS)/liberty_broken/$(TOP)_ss.lib \
 	    --netlist-timing $(CHECKS)/liberty/ports_ss.txt --load $(PORT_LOAD) \
 	    --report $(CHECKS)/liberty_broken/compare_ss.txt > $(CHECKS)/liberty_broken/compare.log 2>&1
 	grep -q 'fwd_in_tdata\[0\] .* setup .* FAIL' $(CHECKS)/liberty_broken/compare.log
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Shift-mode Liberty against flat timing
+# ------------------------------------------------------------------------------
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(CHECKS)/liberty_shift/ports_$(corner).txt)
+
+$(CHECKS)/liberty_shift/ports_%.txt: $(HANDOFF_NETLIST) $(VIEWS)/$(TOP)_%.spef $(SHIFT_SDC_FILES) \
+    scripts/port_timing.tcl scripts/corner_libraries.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$(call upper_corner,$*) VIEW_MODE_SDC=$(SHIFT_SDC) VIEW_NETLIST=$(HANDOFF_NETLIST) \
+	VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_PORT_TIMING=$@ \
+	$(call view_step,scripts/port_timing.tcl,$(CHECKS)/liberty_shift/ports_$*.log)
+
+$(CHECKS)/liberty_shift/passed_%: $(VIEWS)/$(TOP)_shift_%.lib $(CHECKS)/liberty_shift/ports_%.txt \
+    scripts/compare_liberty.py
+	python3 scripts/compare_liberty.py --mode shift --corner $(call upper_corner,$*) \
+	    --liberty $(VIEWS)/$(TOP)_shift_$*.lib --netlist-timing $(CHECKS)/liberty_shift/ports_$*.txt \
+	    --load $(PORT_LOAD) --report $(CHECKS)/liberty_shift/compare_$*.txt \
+	    > $(CHECKS)/liberty_shift/compare_$*.log 2>&1; status=$$?; \
+	    cat $(CHECKS)/liberty_shift/compare_$*.log; exit $$status
+	@touch $@
+
+# The FF shift view with the hold arc of the first chain's input moved by 20 ps
+$(CHECKS)/liberty_shift_broken/failed: $(VIEWS)/$(TOP)_shift_ff.lib $(CHECKS)/liberty_shift/ports_ff.txt \
+    scripts/compare_liberty.py scripts/shift_liberty_arc.py
+	@mkdir -p $(@D)
+	python3 scripts/shift_liberty_arc.py --liberty $(VIEWS)/$(TOP)_shift_ff.lib \
+	    --pin 'scan_in[0]' --timing-type hold_rising --shift 20 \
+	    --out $(CHECKS)/liberty_shift_broken/$(TOP)_shift_ff.lib
+	! python3 scripts/compare_liberty.py --mode shift --corner FF \
+	    --liberty $(CHECKS)/liberty_shift_broken/$(TOP)_shift_ff.lib \
+	    --netlist-timing $(CHECKS)/liberty_shift/ports_ff.txt --load $(PORT_LOAD) \
+	    --report $(CHECKS)/liberty_shift_broken/compare_ff.txt > $(CHECKS)/liberty_shift_broken/compare.log 2>&1
+	grep -q 'scan_in\[0\] .* hold .* FAIL' $(CHECKS)/liberty_shift_broken/compare.log
 	@touch $@
 
 .DEFAULT_GOAL := $(handoff_default_goal)
