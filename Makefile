@@ -255,6 +255,66 @@ signoff: all views handoff-checks
 	$(signoff_run)
 
 # ------------------------------------------------------------------------------
+# Array check
+# ------------------------------------------------------------------------------
+
+# The LEF abstract against the GDS and the DEF, then eight abstracts abutted
+# in one column as the top places them. ARRAY_LEF, ARRAY_GDS and ARRAY_DEF
+# may point at copies.
+ARRAY_LEF       ?= $(BUILD)/views/$(TOP).lef
+ARRAY_GDS       ?= $(PNR)/6_final.gds
+ARRAY_DEF       ?= $(PNR)/6_final.def
+ARRAY_TECH_LEF  := $(KIT)/lef/asap7_tech_1x_201209.lef
+ARRAY_SITE_LEF  := $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+ARRAY_LAYERS    := $(KIT)/KLayout/asap7.lyt
+ARRAY_TOOL      ?= openroad
+ARRAY_DIR       := $(BUILD)/checks/array
+ARRAY_BROKEN    := $(BUILD)/checks/array_broken
+ARRAY_INPUTS    := $(ARRAY_LEF) $(ARRAY_GDS) $(ARRAY_DEF) scripts/check_array.py scripts/check_array.tcl
+
+# $(call array_abstract,LEF,LOG)
+array_abstract = $(GDS_PYTHON) scripts/check_array.py --lef $(1) --gds $(ARRAY_GDS) --def $(ARRAY_DEF) \
+                 --tech-lef $(ARRAY_TECH_LEF) --site-lef $(ARRAY_SITE_LEF) --layers $(ARRAY_LAYERS) \
+                 --top $(TOP) > $(2) 2>&1
+
+# $(call array_column,LEF,LOG)
+array_column   = ARRAY_TECH_LEF=$(ARRAY_TECH_LEF) ARRAY_SITE_LEF=$(ARRAY_SITE_LEF) ARRAY_LEF=$(1) \
+                 ARRAY_TOP=$(TOP) $(ARRAY_TOOL) -threads 2 -no_splash -no_init -exit \
+                 scripts/check_array.tcl > $(2) 2>&1
+
+.PHONY: array-check array-check-fails
+
+array-check: $(ARRAY_DIR)/passed
+array-check-fails: $(ARRAY_BROKEN)/failed
+
+$(ARRAY_DIR)/passed: $(ARRAY_INPUTS)
+	@rm -rf $(ARRAY_DIR) && mkdir -p $(ARRAY_DIR)
+	$(call array_abstract,$(ARRAY_LEF),$(ARRAY_DIR)/abstract.log); status=$$?; \
+	    cat $(ARRAY_DIR)/abstract.log; exit $$status
+	$(call array_column,$(ARRAY_LEF),$(ARRAY_DIR)/column.log); status=$$?; \
+	    cat $(ARRAY_DIR)/column.log; exit $$status
+	@touch $@
+
+# fwd_out_tdata[5] moved north by 0.48 um, onto the place of bit 6, must fail
+# on its pin and its pairing alone. An outline half a row taller must put the
+# four odd instances of the column off the site grid.
+$(ARRAY_BROKEN)/failed: $(ARRAY_INPUTS)
+	@rm -rf $(ARRAY_BROKEN) && mkdir -p $(ARRAY_BROKEN)
+	awk -v CONVFMT=%.4f '$$1 == "PIN" { inside = ($$2 == "fwd_out_tdata[5]") } \
+	    inside && $$1 == "RECT" { $$3 += 0.48; $$5 += 0.48; moved++ } \
+	    { print } END { exit (moved != 1) }' $(ARRAY_LEF) > $(ARRAY_BROKEN)/moved_pin.lef
+	! $(call array_abstract,$(ARRAY_BROKEN)/moved_pin.lef,$(ARRAY_BROKEN)/abstract.log)
+	grep -F 'FAIL  port fwd_out_tdata[5] ' $(ARRAY_BROKEN)/abstract.log
+	grep -F 'FAIL  pair fwd_out_tdata[5] ' $(ARRAY_BROKEN)/abstract.log
+	test "$$(grep -c '^FAIL  ' $(ARRAY_BROKEN)/abstract.log)" -eq 3
+	awk -v CONVFMT=%.4f '$$1 == "SIZE" { $$4 += 0.135; grown++ } \
+	    { print } END { exit (grown != 1) }' $(ARRAY_LEF) > $(ARRAY_BROKEN)/tall.lef
+	! $(call array_column,$(ARRAY_BROKEN)/tall.lef,$(ARRAY_BROKEN)/column.log)
+	grep -F 'FAIL  column_1 origin on the site grid' $(ARRAY_BROKEN)/column.log
+	test "$$(grep -c '^FAIL  ' $(ARRAY_BROKEN)/column.log)" -eq 5
+	@touch $@
+
+# ------------------------------------------------------------------------------
 # Model and testbench
 # ------------------------------------------------------------------------------
 
