@@ -76,6 +76,8 @@ set row_min_width     14.0
 
 # M4 runs horizontally, so it reaches the west and east edges straight.
 set pin_layer         M4
+set pin_length        0.084
+set pin_width         0.024
 set m4_pitch          0.048
 set m4_offset         0.012
 set bus_pin_pitch     0.480

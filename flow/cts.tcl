@@ -146,8 +146,9 @@ source [file join [file dirname [info script]] modes.tcl]
 # ------------------------------------------------------------------------------
 
 # The SRAM inputs need 50 ps of hold by their Liberty, which is met here like
-# any other check, at both corners
-set setup_margin 10
+# any other check, at both corners. The setup margin keeps the sign-off slack
+# of the frozen RTL's first routed pass (+39.3 ps at SS).
+set setup_margin 45
 set hold_margin  10
 
 estimate_parasitics -placement

@@ -16,13 +16,16 @@ proc bus {name width {first 0}} {
 }
 
 proc put_pin {name x y} {
-  global pin_layer pin_y
-  place_pin -pin_name $name -layer $pin_layer -location [list $x $y]
+  global pin_layer pin_length pin_width pin_y
+  place_pin -pin_name $name -layer $pin_layer -location [list $x $y] \
+    -pin_size [list $pin_length $pin_width]
   set pin_y($name) $y
 }
 
-set west 0.0
-set east $die_w
+# A pin is placed by its centre, so each stands half its length inside the
+# edge and ends flush with it
+set west [expr {$pin_length / 2.0}]
+set east [expr {$die_w - $pin_length / 2.0}]
 set y_middle [on_track [expr {$die_h / 2.0}]]
 
 # ------------------------------------------------------------------------------

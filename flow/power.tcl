@@ -22,8 +22,13 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+
+# The supply pins reach the die edges, so M9 joins across the stack by
+# abutment and the top's grid meets M8 at the west and east edges
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
+  -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

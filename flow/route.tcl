@@ -23,7 +23,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
-set setup_margin 5
+set setup_margin 40
 set hold_margin  10
 
 estimate_parasitics -global_routing

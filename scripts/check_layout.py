@@ -117,10 +117,13 @@ def take_statement(design, section, words):
                 status = word
         design["components"][name] = {"master": master, "at": location, "orient": orient, "status": status}
     elif section == "PINS":
-        pin = {"layers": [], "at": None, "special": "SPECIAL" in words}
+        pin = {"layers": [], "at": None, "special": "SPECIAL" in words, "shape": None}
         for index, word in enumerate(words):
             if word == "LAYER":
                 pin["layers"].append(words[index + 1])
+                if pin["shape"] is None and words[index + 2] == "(":
+                    pin["shape"] = (int(words[index + 3]), int(words[index + 4]),
+                                    int(words[index + 7]), int(words[index + 8]))
             elif word in ("PLACED", "FIXED"):
                 pin["at"] = (int(words[index + 2]), int(words[index + 3]))
         if pin["special"]:
@@ -268,15 +271,16 @@ def check_pins(checks, design, settings):
             misplaced.append(name + " unplaced")
             continue
         x, y = pin["at"]
+        shape = pin["shape"] or (0, 0, 0, 0)
         if name.startswith(EAST_PINS):
-            if x != ux:
-                misplaced.append(name + " off east edge")
+            if x + shape[2] != ux:
+                misplaced.append(name + " not ending at the east edge")
         elif name.startswith(WEST_PINS):
-            if x != lx:
-                misplaced.append(name + " off west edge")
+            if x + shape[0] != lx:
+                misplaced.append(name + " not ending at the west edge")
         else:
             misplaced.append(name + " has no side")
-    checks.expect(not misplaced, "every pin on its west or east edge, none north or south",
+    checks.expect(not misplaced, "every pin flush with its west or east edge, none north or south",
                   ", ".join(misplaced[:4]))
 
     layers = {layer for pin in pins.values() for layer in pin["layers"]}
