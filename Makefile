@@ -26,7 +26,7 @@ export NETLIST      := $(SYNTH)/$(TOP).v
 export PNR_DIR      := $(PNR)
 
 .PHONY: all synth units floorplan place timing cts route finish gds clocks slack ir \
-        equivalence check check-fails early picture routed-picture signoff model bench ci clean FORCE
+        equivalence check check-fails pin-table early picture routed-picture signoff model bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds clocks slack picture routed-picture check
@@ -253,6 +253,17 @@ $(BUILD)/$(TOP)_routed.png: $(STAMPS)/routed_picture.sum
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: all views handoff-checks
 	$(signoff_run)
+
+# ------------------------------------------------------------------------------
+# Pin and supply tables of the integration notes
+# ------------------------------------------------------------------------------
+
+# Rewrites the committed table from the abstract; PIN_TABLE_RUN names the run
+PIN_TABLE_RUN ?= r06
+
+pin-table: $(BUILD)/views/$(TOP).lef scripts/pin_table.py
+	python3 scripts/pin_table.py --lef $(BUILD)/views/$(TOP).lef --run $(PIN_TABLE_RUN) \
+	    --out doc/integration_pins.rst
 
 # ------------------------------------------------------------------------------
 # Array check

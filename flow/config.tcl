@@ -168,7 +168,7 @@ set ir_ohms {
   V8 6.3
 }
 set supply_volts      0.70
-set ir_top_layer      M9
+set ir_source_layers  {M9}
 set ir_input_activity 0.1
 # Workload power at TT in the last whole sign-off run (r04)
 set ir_workload_mw    60.2

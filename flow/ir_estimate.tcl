@@ -9,6 +9,9 @@ set ir_net    $::env(IR_NET)
 set ir_out    $::env(IR_OUT)
 set ir_ideal  [expr {[info exists ::env(IR_IDEAL)] ? $::env(IR_IDEAL) : {}}]
 set ir_power  [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : {}}]
+if {[info exists ::env(IR_SOURCES)] && $::env(IR_SOURCES) ne ""} {
+  set ir_source_layers $::env(IR_SOURCES)
+}
 
 read_db $ir_odb
 
@@ -103,22 +106,31 @@ if {$ir_power ne ""} {
 # Analysis
 # ------------------------------------------------------------------------------
 
-# The top's straps meet the block on its M9 supply pins. Each pin becomes a
-# row of sources one strap width apart along its length.
+# The top's straps meet the block on its supply pins (M9 unless IR_SOURCES
+# names the layers). Each pin becomes a row of sources one strap width apart
+# along its length.
 set dbu [$block getDbUnitsPerMicron]
 set sources [open $ir_out.sources.csv w]
 foreach port [[$block findNet $ir_net] getBTerms] {
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getName] ne $ir_top_layer} {
+      if {[[$box getTechLayer] getName] ni $ir_source_layers} {
         continue
       }
+      set volts [expr {$ir_net eq "VDD" ? $supply_volts : 0.0}]
       set width [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      for {set y [expr {[$box yMin] / double($dbu) + $width / 2.0}]} \
-          {$y < [$box yMax] / double($dbu)} {set y [expr {$y + $width}]} {
-        puts $sources [format "%.3f,%.3f,%.3f,%.3f" $x $y $width \
-          [expr {$ir_net eq "VDD" ? $supply_volts : 0.0}]]
+      if {[$box getDY] > [$box getDX]} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        for {set y [expr {[$box yMin] / double($dbu) + $width / 2.0}]} \
+            {$y < [$box yMax] / double($dbu)} {set y [expr {$y + $width}]} {
+          puts $sources [format "%.3f,%.3f,%.3f,%.3f" $x $y $width $volts]
+        }
+      } else {
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        for {set x [expr {[$box xMin] / double($dbu) + $width / 2.0}]} \
+            {$x < [$box xMax] / double($dbu)} {set x [expr {$x + $width}]} {
+          puts $sources [format "%.3f,%.3f,%.3f,%.3f" $x $y $width $volts]
+        }
       }
     }
   }

@@ -397,7 +397,7 @@ def check_scan(checks, design, masters, settings):
                     if inst in scan_flops and pin == "SI":
                         return inst
                     master = design["components"].get(inst, {}).get("master", "")
-                    if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                    if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINVDC")):
                         following.append(net_of_pin.get((inst, "Y")))
             frontier = [item for item in following if item is not None]
         return None

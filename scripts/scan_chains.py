@@ -13,7 +13,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^(){},]*?)\s*\)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_")
 
 
 class Netlist:
