@@ -64,12 +64,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +apb_phase_ps=1300 +seed=1",
-      "+test=interval2 +apb_phase_ps=3700 +seed=2 +fb_lag=0",
+      "+test=interval_min +apb_phase_ps=3700 +seed=2 +fb_lag=0",
       "+test=forward +apb_phase_ps=400 +seed=3",
       "+test=change +apb_phase_ps=2900 +seed=4 +fb_lag=0",
       "+test=resets +apb_phase_ps=4100 +seed=5",
       "+test=reset_sweep +apb_phase_ps=2200 +seed=6",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +apb_phase_ps=3300 +seed=7",
+      "+test=random_alone +verilator+rand+reset+2 +verilator+seed+12 +apb_phase_ps=1100 +seed=12",
       "+test=apb_collide +apb_phase_ps=900 +seed=8",
       "+test=cordic +apb_phase_ps=4700 +seed=9",
       "+test=diag +apb_phase_ps=1800 +seed=10",

@@ -41,7 +41,7 @@ The findings are listed below with the test or run that covers each.
      - Run with a loop delay of several hundred beats and adaptation
        enabled in mid-stream, coefficients bit-exact against the model and
        converging on the testbench's amplifier model.
-       Testbench runs ``workload`` and ``interval2``.
+       Testbench runs ``workload`` and ``interval_min``.
    * - 2
      - 24 CORDIC iterations converge only within 99.9 degrees, so a
        phase-pass input such as -0.5 + 0.01j is not turned to the real axis
@@ -77,12 +77,17 @@ The findings are listed below with the test or run that covers each.
        share of the store port was not counted.
      - High
      - Pending-capture queue and two vector buffers, a fixed row slot of
-       58 cycles, the solve share derived per K and SOLVE_INTERVAL at least
-       2. The 200-cycle budget holds for all K from an interval of 7 up.
-     - Workload run at the chosen K reporting at most 200 cycles per branch
-       with no skipped capture, and a run at SOLVE_INTERVAL = 2 for
-       function.
-       Testbench runs ``workload`` and ``interval2``.
+       58 cycles and the solve share derived per K. The plan's claim that
+       an interval of 2 meets the budget does not hold for this
+       back-substitution (241 cycles per branch in run r04), and the
+       200-cycle budget holds for all K from an interval of 7 up by the
+       specification's bound. SOLVE_INTERVAL therefore holds 7 at least: a
+       write below 7 is stored and read back as 7.
+     - Workload run at the reset interval of 8 reporting at most 200 cycles
+       per branch with no skipped capture, and a run that writes values
+       below 7, checks that they read back as 7 and reports the figure at
+       the minimum.
+       Testbench runs ``workload`` and ``interval_min``.
    * - 5
      - A carrier change waited for the running update and let a formed
        vector run after it. At K = 6 this took 2,202 cycles, or 2,500 when
