@@ -251,7 +251,7 @@ $(BUILD)/$(TOP)_routed.png: $(STAMPS)/routed_picture.sum
 # The whole sign-off, alone on the machine: it takes about 50 minutes and up
 # to 36 GB. The layout, the views and the project's own checks come first.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: all views handoff-checks
+signoff: all views handoff-checks array-check array-check-fails check-fails
 	$(signoff_run)
 
 # ------------------------------------------------------------------------------
