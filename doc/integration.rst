@@ -12,13 +12,14 @@ instance takes its forward samples on the west edge, returns predistorted
 samples on the east edge at the same height, and takes aligned feedback and
 APB on the west edge. The ports and registers are given in the Pensford-DPD
 interface document, and the floorplan and clock structure in the Pensford-DPD
-specification, section 11.
+specification, section 11. Every figure below names the run that measured
+it. The runs are listed in the project's run table.
 
 2 Views
 =======
 
-The views handed to the top are listed below. They are built from the routed
-database by the Makefile.
+The views handed to the top are listed below. They are built from the
+routed database that the closing sign-off run judged.
 
 .. list-table::
    :header-rows: 1
@@ -27,68 +28,232 @@ database by the Makefile.
    * - View
      - Content
    * - GDS
-     - Full layout, with the SRAM macros merged
+     - Full layout, with the SRAM macros as empty cells of their LEF size
    * - LEF abstract
-     - Outline, pins on M4, M8 and M9 supply straps as pins, blockages on
-       M1 to M9 over the whole outline
-   * - Liberty
-     - Timing models at SS (0.63 V, 100 C), TT and FF. Port timing must be
-       within 10 ps of the full-netlist timing at each corner
+     - Outline, signal pins on M4, VDD and VSS straps on M8 and M9 as pins,
+       blockages on M1 to M9 over the whole outline
+   * - Liberty, functional
+     - Timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C) with ``scan_en`` and ``test_mode`` at 0
+   * - Liberty, shift
+     - Timing models at the same corners with ``scan_en`` and ``test_mode``
+       at 1, from the shift-mode constraints
    * - Netlist
-     - Gate-level Verilog after routing, with scan chains stitched
+     - Gate-level Verilog after routing, with the scan chains stitched and
+       without taps and fill
    * - SPEF
-     - Parasitics of the routed block
+     - Parasitics of the routed block, one file for each corner
    * - SDC
-     - Constraints of the block in functional and scan shift mode
+     - Constraints of the block in functional mode
 
-The SRAM macros have only a typical timing view. Timing figures near them,
-and therefore part of each Liberty model, are estimates. Measured
-results and the sign-off state are in the README's results table.
+Both sets of Liberty models are compared with the timing of the full
+netlist at each corner, and every arc is within 10 ps. The figures are in
+the README. The scan data arcs (``scan_in`` setup and hold, ``scan_out``
+clock to output) are in both sets with the same values. The shift models
+add hold arcs and move the setup arcs of ``rst_n`` and ``apb_presetn`` by
+up to 4.5 ps, because ``test_mode`` bypasses the reset synchronizers.
+``scan_en`` and ``test_mode`` have no arc in either set, because both modes
+hold them constant. The top must hold them static while the chains shift
+and settle them at least one shift cycle before a capture.
+
+The SRAM macros have only a typical timing view, which the slow and fast
+corners reuse. Timing figures near them, the power of the macros and the
+figures that rest on it are estimates. They are marked so below.
 
 3 Placement in the Column
 =========================
 
+The placement of the instances is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 50
+
+   * - Item
+     - Value
+   * - Outline
+     - 262.764 x 105.030 um (27,598 um2)
+   * - Column pitch
+     - 105.030 um, abutted north to south
+   * - Orientation
+     - R0 for all eight, inputs on the west edge
+   * - Placement grid
+     - Outline is 4,866 sites by 389 rows of the ASAP7 site
+       (0.054 x 0.270 um)
+   * - Routing over the block
+     - None, M1 to M9 are blocked
+
 The instances abut north to south, and the north and south edges carry no
 pins. All eight use the same orientation, so that each instance has its
-inputs on the west and its outputs on the east, and its M9 straps at the same
-x. The top routes no signal over the block, because M1 to M7 are used for the
-block's routing and M8 and M9 for its grid.
+inputs on the west and its outputs on the east and its M9 straps at the
+same x. The project's array check places eight abstracts so and finds them
+legal, with every M9 supply pin at the same x.
+
+The die height of 105.030 um is a whole number of rows but not of M4
+tracks (0.048 um). At a pitch of 105.030 um instance k therefore has its
+pins k x 6 nm (modulo 48 nm) off the M4 tracks of instance 0. A top that
+routes on a uniform M4 track grid either accepts off-track access to seven
+of the eight instances or stacks them at 105.840 um, a multiple of both the
+row and the M4 pitch, with 0.81 um between instances.
 
 4 Pin Plan
 ==========
 
-All pins are on M4. The groups are listed below from north to south on each
-edge. Exact positions are in the LEF abstract.
+All signal pins are on M4, 0.084 um long and 0.024 um wide, and each ends
+flush with its edge. A forward output bit is at the y offset of its input
+bit, so the forward path of the column can be routed straight from
+crest-factor reduction to the DAC interface.
+
+.. include:: integration_pins.rst
+
+5 Power
+=======
+
+The M9 straps run the full height and join the neighbours' straps by
+abutment, so they form continuous straps along the column at the x of the
+table above. The M8 straps reach the west and east edges, where the top's
+grid must join them. Inside the block the M8 straps cross every macro, and
+each macro has its own M5 to M7 straps up to them (Pensford-DPD
+specification, section 11.4).
+
+The power of one instance and the block's own static drop are listed
+below. The drop is measured with an ideal supply on every M8 and M9 supply
+pin at once, so the drop of the SoC's grid from its bumps to these pins
+adds to it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 38
+   :widths: 46 22 22
 
-   * - Edge
-     - Group
-     - Position
-   * - West
-     - ``fwd_in_tdata``, ``fwd_in_tvalid``
-     - North band
-   * - West
-     - APB group, ``apb_pclk``, ``clk``, resets, ``scan_en``,
-       ``test_mode``, ``scan_in``
-     - Middle, ``clk`` at the midpoint
-   * - West
-     - ``fb_in_tdata``, ``fb_in_tvalid``
-     - South band
-   * - East
-     - ``fwd_out_tdata``, ``fwd_out_tvalid``
-     - At the y offset of the matching ``fwd_in`` bit
-   * - East
-     - ``scan_out``
-     - South half
+   * - Figure
+     - Value
+     - Run
+   * - Power at TT, workload, one instance
+     - 60.6 mW (estimate)
+     - r06
+   * - of which the four stores
+     - 19.3 mW (estimate)
+     - r06
+   * - of which the four tables
+     - 13.7 mW (estimate)
+     - r06
+   * - Allowance added to each store, each table
+     - 2.0 mW, 0.6 mW
+     - specification
+   * - Static drop, VDD, fed at M8 and M9
+     - 5.0 mV, 0.71% (own estimate)
+     - r06
+   * - Static drop, VSS, fed at M8 and M9
+     - 5.4 mV, 0.77% (own estimate)
+     - r06
+   * - Static drop by the sign-off command, fed at M9 only
+     - 7.2 mV VDD (1.02%), 4.7 mV VSS (0.67%)
+     - r06
 
-Because each output bit is at the height of its input bit, the forward path
-of the column can be routed straight from crest-factor reduction to the DAC
-interface.
+The macro power is the typical Liberty view's power at the workload's
+activity, with the allowance that the specification adds, so all power
+figures are estimates. The drop with M8 and M9 fed comes from the
+project's own estimate with the workload's instance power of run r06,
+which on that layout differs from the sign-off command by up to 2.2 mV,
+so the sign-off figure, fed at M9 alone, is the one to budget with. The block's drop limit is 2% of the supply on each
+rail (Pensford-DPD specification, section 11.4). SLVT cells are at most 28%
+of the block's cells, for the leakage budget of the radio unit.
 
-5 Feedback Alignment and FB_DELAY
+6 Clocks
+========
+
+The clock insertion delay from the ``clk`` pin to the registers and the
+skew between them are listed below for the routed block, one corner in a
+session. The top balances the eight instances with these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 20
+
+   * - Corner
+     - Insertion
+     - Skew
+     - Run
+   * - SS
+     - 281 ps
+     - 54 ps
+     - r06
+   * - TT
+     - 214 ps
+     - 43 ps
+     - r06
+   * - FF
+     - 177 ps
+     - 38 ps
+     - r06
+
+The limits are 350 ps of insertion and 80 ps of skew at each corner. The
+eight ``clk`` pins lie on one vertical line, one instance height apart, and
+the instances are identical, so the top needs to balance only its own
+tree. A vertical spine beside the column with matched taps to the eight pins
+serves this. The port budgets are counted from the mean clock arrival at
+the block's registers, so the neighbours' registers on the forward path
+must be clocked to match the block's insertion. The top either delays their
+branches by the insertion of the block, which the Liberty arcs carry, or
+drives the column's spine earlier by the same amount. No timing path runs
+between two instances.
+
+7 Resets and APB
+================
+
+The minimum reset lengths are listed below (Pensford-DPD specification,
+section 9.2). The instances may leave reset in different cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60
+
+   * - Reset
+     - Minimum asserted length
+   * - ``rst_n``
+     - 32 clk cycles and 6 apb_pclk cycles
+   * - ``apb_presetn``
+     - 6 apb_pclk cycles and 32 clk cycles
+
+The APB bus on ``apb_pclk`` is shared by the eight instances. The top
+decodes one ``apb_psel`` for each instance and multiplexes ``apb_prdata``,
+``apb_pready`` and ``apb_pslverr`` back by the same select. All other APB
+inputs may be common. ``apb_pclk`` is asynchronous to ``clk``, so its tree
+needs no balancing against it, only the APB port budget of 2.5 ns each way.
+A transfer to one instance waits on that instance's clock crossing alone,
+and PREADY follows within the limits of the Pensford-DPD interface, section
+5.
+
+8 Scan
+======
+
+Each instance has 16 scan chains, listed below. In scan shift both clocks
+run at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_in`` is on
+the west edge and ``scan_out`` on the east edge. The SDFH scan flops have
+only an inverted output, so each chain inverts the shifted data at every
+stage, and a chain of odd length delivers the complement of its input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25
+
+   * - Chains
+     - Clock
+     - Length (flops)
+   * - 0 to 14
+     - ``clk``
+     - 1,029 or 1,030
+   * - 15
+     - ``apb_pclk``
+     - 91
+
+The top may concatenate the chains of the eight instances or drive them in
+parallel. Between instances, the earliest ``scan_out`` of one and the
+``scan_in`` hold of the next leave at least 87 ps at FF in the Liberty
+models, without the top's wire and skew. The spare flops and the two reset
+synchronizers are off the chains.
+
+9 Feedback Alignment and FB_DELAY
 =================================
 
 The block pairs feedback with output by beat index, not by time. The SoC's
@@ -119,50 +284,3 @@ steps below.
 FB_DELAY is cleared by a core reset and must be written again after it.
 With the feedback beat-aligned, the same value holds whatever the phase of
 the reset.
-
-6 Clocks
-========
-
-The clock insertion delay inside the block is at most 350 ps and the skew at
-most 80 ps at each corner. The eight ``clk`` pins lie on one vertical line,
-one instance height apart, and the instances are identical, so the top needs
-to balance only its own tree. A vertical spine beside the column with
-matched taps to the eight pins serves this. The port budgets are counted from
-the mean clock arrival at the block's registers, so the neighbours' registers
-on the forward path must be clocked to match the block's insertion. The top
-either delays their branches by the insertion of the block, which the
-Liberty arcs carry, or drives the column's spine earlier by the same amount.
-
-The APB bus is shared by the eight instances on ``apb_pclk``, which is
-asynchronous to ``clk``. Its tree needs no balancing beyond the APB port
-budget of 2.5 ns each way. No timing path runs between two instances.
-
-The minimum reset lengths are derived in the Pensford-DPD specification,
-section 9.2. The instances may leave reset in different cycles.
-
-7 Power
-=======
-
-The block's M8 and M9 straps are its supply pins. The M9 straps run the full
-height at the same x in all instances and join the neighbours' straps by
-abutment, so they form continuous straps along the column. The M8 straps
-reach the west and east edges, where the top's grid must join them. The
-widths, pitch and offsets are in the LEF abstract.
-
-The static IR drop inside the block is at most 2% of the supply on each
-rail, measured from the block's own supply pins (Pensford-DPD specification,
-section 11.4). This is the block's share only. The drop from the SoC's
-bumps to these pins adds to it and must be held within the top's own share.
-For the top's grid, the macros draw 2.0 mW per store and 0.6 mW per table
-(10.4 mW at K = 4), and the logic figure from the workload run is in the
-README's results table. SLVT cells are at most 28% of the block's cells, for
-the leakage budget of the radio unit.
-
-8 Scan
-======
-
-Each instance has 16 scan chains. Chain 15 is clocked by ``apb_pclk`` and
-chains 0 to 14 by ``clk``, with ``scan_in`` on the west edge and
-``scan_out`` on the east edge. In scan shift both clocks run at 10 ns, with
-``scan_en`` = 1 and ``test_mode`` = 1. The top may concatenate the chains of
-the eight instances or drive them in parallel.

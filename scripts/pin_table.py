@@ -65,11 +65,16 @@ def main():
     for name, shapes in pins.items():
         for layer, (x0, y0, x1, y1) in shapes:
             if name in ("VDD", "VSS"):
-                supplies[(name, layer)].append((x0, y0, x1, y1))
+                # The abstract adds a thin marker where a strap meets the edge
+                if max(x1 - x0, y1 - y0) > 1.0 and min(x1 - x0, y1 - y0) > 0.1:
+                    supplies[(name, layer)].append((x0, y0, x1, y1))
                 continue
             edge = "west" if x0 < width / 2 else "east"
             bus, bit = bus_of(name)
             groups[(edge, bus)].append((bit, (y0 + y1) / 2, layer))
+
+    if not supplies or not groups:
+        sys.exit(f"pin_table: no supply or no signal pins in {args.lef}")
 
     rows = []
     for (edge, bus), bits in sorted(groups.items(), key=lambda item: (item[0][0] != "west",
