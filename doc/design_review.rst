@@ -111,8 +111,9 @@ The findings are listed below with the test or run that covers each.
      - Core reset at the minimum length from a random start state with
        every unit idle, and the four-state reset simulation with no unknown
        control output.
-       Testbench runs ``resets``, ``reset_sweep`` and ``random_start``,
-       and the four-state reset check (``make reset-check``).
+       Testbench runs ``resets``, ``reset_sweep``, ``random_start`` and
+       ``random_alone``, and the four-state reset check
+       (``make reset-check``).
    * - 7
      - Skips, drops at a carrier change and the timing of solves depend on
        cycle timing and the phase of the clock crossing, so a model driven
