@@ -479,8 +479,12 @@ The figures for each K are listed below.
 The measured cycles of the RTL lie below these bounds. An update takes
 58 N + 6 cycles (702, 876 and 1,050), and a written solve takes 442, 583 and
 742 cycles at N = 12, 15 and 18. With these, SOLVE_INTERVAL = 5 already
-keeps every K within 200 (197.6, 198.5 and 199.7 cycles per branch), and
-the workload run of the testbench measures 189 at K = 4 with I = 16.
+keeps every K within 200 (197.6, 198.5 and 199.7 cycles per branch). The
+workload run of the testbench measures 198 cycles per branch at K = 4 with
+the reset interval of 8, and 198 at the minimum of 7 (run r06). These
+figures include the capture stride that the testbench sets 2% and 16
+cycles above one update and its share of a solve, so the design itself
+needs about 190.
 
 The budget is 200 cycles per branch. SOLVE_INTERVAL = 16 keeps all three K
 within it with about 15 cycles to spare. Intervals from 7 up keep all
