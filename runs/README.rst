@@ -24,6 +24,7 @@ means that the stage did not produce the figure.
    r04  40f445d         whole sign-off  +39.3   0       +7.8      2 (derated)  0    12,686  ``r04_signoff.rst``
    r05  61037b9         placement       +12.0   0       --        --           --   12,483  ``r05_ir_trace.rst``
    r06  32567d7         whole sign-off  +57.9   0       +7.8      6 (derated)  0    12,825  ``r06_signoff.rst``
+   r07  c8eb99c         release run     +57.9   0       +7.8      6 (derated)  0    12,825  ``r07_release.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
