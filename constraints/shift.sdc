@@ -33,9 +33,16 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # Mode
 # ==================================================================
 
-# Scan shift on
-set_case_analysis 1 [get_ports scan_en]
-# Reset synchronizers bypassed, resets follow their pins
+# scan_en is not held: it is an input timed against clk (below), so that
+# both inputs of every scan mux are timed at the tester period, shift and
+# capture, with the gating checks at the clock gates' test enables. It has
+# no reference on apb_pclk: an input delay launches to every sink, and a
+# second one would put a same-edge hold check from apb_pclk on each clk SE
+# pin. The apb_pclk sinks of chain 15 are timed from the clk reference.
+#
+# test_mode is set once for a whole test session and does not change while
+# the clocks run, so it is held at its test value: the reset synchronizers
+# are bypassed and the resets follow their pins.
 set_case_analysis 1 [get_ports test_mode]
 
 # ==================================================================
@@ -52,7 +59,7 @@ set apb_outside  [at_mean_arrival apb_pclk]
 # clk pins
 # ==================================================================
 
-# Streams, core reset, test pins and chains 0 to 14
+# Streams, core reset, scan_en, test_mode and chains 0 to 14
 set core_inputs  [get_ports [list fwd_in_* fb_in_* rst_n scan_en test_mode {*}$core_scan_in]]
 set core_outputs [get_ports [list fwd_out_* {*}$core_scan_out]]
 set_input_delay  {*}$core_outside -max 3000 $core_inputs
