@@ -223,7 +223,7 @@ check: $(PNR)/2_place.def
 # The layout check seen failing on a die one row taller than the frozen one
 check-fails: $(PNR)/2_place.def
 	@mkdir -p $(BUILD)/checks/layout_broken
-	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \1 106110 ) ;/' $(PNR)/2_place.def \
+	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \1 103950 ) ;/' $(PNR)/2_place.def \
 	    > $(BUILD)/checks/layout_broken/2_place.def
 	! python3 scripts/check_layout.py --def $(BUILD)/checks/layout_broken/2_place.def \
 	    --config flow/config.tcl > $(BUILD)/checks/layout_broken/check.log

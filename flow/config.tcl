@@ -41,15 +41,15 @@ foreach master $macro_masters {
 set site              asap7sc7p5t
 set row_height        0.270
 set site_width        0.054
-# Outline frozen with the RTL: 54% starting utilization and 2.5:1 gave a
-# core of 4,786 sites by 373 rows (258.444 x 100.710 um) and, with the
-# margin, a die of 262.764 x 105.030 um. The column pitch of the top is the
-# die height.
-set core_sites        4786
-set core_rows         373
+# Outline frozen for the column: the die height of 103.680 um is a whole
+# number of rows, M4 tracks and M8 tracks (a multiple of 2.160 um), so every
+# instance abutted at the die height keeps the grid of the one below. The
+# 1.080 um margin gives 2.5:1 and 53.9% starting utilization on that grid.
+set core_sites        4760
+set core_rows         376
 set max_start_util    0.58
 set aspect            2.5
-set core_margin       2.160
+set core_margin       1.080
 set macro_step_y      2.160
 set table_gap         0.144
 set macro_step_x      0.432
@@ -101,8 +101,10 @@ set m7_width          0.544
 set m7_pitch          21.600
 set m7_offset         2.000
 set m8_width          1.600
-set m8_pitch          5.400
-set m8_offset         1.000
+# M8 repeats at a divisor of the die height (72 M8 tracks), centred on a
+# track, so its pins keep one pitch through the column
+set m8_pitch          5.760
+set m8_offset         0.956
 set m9_width          1.600
 set m9_pitch          21.600
 set m9_offset         6.000

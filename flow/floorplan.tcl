@@ -108,9 +108,13 @@ if {$pair_gap < 2.0 * $macro_halo} {
   error "the stores do not fit east of the table column"
 }
 set x_pair [snap [expr {$east_end - 2.0 * $pair_w - $pair_gap}] $macro_step_x]
+
+# The core edge lies half an M4 track off the track grid, so the stores stand
+# 0.024 um above it, where their M4 pins meet the tracks
+set y_store [expr {ceil($core_ly / $m4_pitch - 1e-6) * $m4_pitch}]
 foreach {left right} $stores {
-  place_at $left  $x_pair $core_ly MY
-  place_at $right [expr {$x_pair + $store_w + $store_channel}] $core_ly R0
+  place_at $left  $x_pair $y_store MY
+  place_at $right [expr {$x_pair + $store_w + $store_channel}] $y_store R0
   set x_pair [snap [expr {$x_pair + $pair_w + $pair_gap}] $macro_step_x]
 }
 

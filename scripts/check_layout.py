@@ -208,8 +208,13 @@ def check_macros(checks, design, masters, settings, core):
     checks.expect(len(stores) == 4, "four configuration stores", f"{len(stores)} found")
     checks.expect(4 <= len(tables) <= 6, "four to six branch tables", f"{len(tables)} found")
 
-    checks.expect(all(part["at"][1] == core[1] for _, _, part in stores),
-                  "stores on the south core edge")
+    track = round(float(settings["m4_pitch"]) * dbu)
+    checks.expect(all(0 <= part["at"][1] - core[1] < track for _, _, part in stores),
+                  "stores on the south core edge, within one M4 track",
+                  " ".join(f"{(part['at'][1] - core[1]) / dbu:.3f}" for _, _, part in stores))
+    off_grid = [name for name, part in macros.items() if part["at"][1] % track]
+    checks.expect(not off_grid, "every macro on the M4 track grid, so its pins meet the tracks",
+                  " ".join(off_grid[:4]))
     orients = [part["orient"] for _, _, part in stores]
     checks.expect(orients == ["FN", "N", "FN", "N"],
                   "stores in mirrored pairs facing their channels", " ".join(orients))
