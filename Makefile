@@ -308,7 +308,9 @@ $(ARRAY_DIR)/passed: $(ARRAY_INPUTS)
 
 # fwd_out_tdata[5] moved north by 0.48 um, onto the place of bit 6, must fail
 # on its pin and its pairing alone. An outline half a row taller must put the
-# four odd instances of the column off the site grid.
+# four odd instances of the column off the site grid, seven off the M4 grid
+# and both supply nets off their M8 pitch. The 1.0 height of 105.030 um must
+# fail on the M4 grid and the M8 pitch alone.
 $(ARRAY_BROKEN)/failed: $(ARRAY_INPUTS)
 	@rm -rf $(ARRAY_BROKEN) && mkdir -p $(ARRAY_BROKEN)
 	awk -v CONVFMT=%.4f '$$1 == "PIN" { inside = ($$2 == "fwd_out_tdata[5]") } \
@@ -322,7 +324,15 @@ $(ARRAY_BROKEN)/failed: $(ARRAY_INPUTS)
 	    { print } END { exit (grown != 1) }' $(ARRAY_LEF) > $(ARRAY_BROKEN)/tall.lef
 	! $(call array_column,$(ARRAY_BROKEN)/tall.lef,$(ARRAY_BROKEN)/column.log)
 	grep -F 'FAIL  column_1 origin on the site grid' $(ARRAY_BROKEN)/column.log
-	test "$$(grep -c '^FAIL  ' $(ARRAY_BROKEN)/column.log)" -eq 5
+	test "$$(grep -c '^FAIL  ' $(ARRAY_BROKEN)/column.log)" -eq 14
+	awk '$$1 == "SIZE" { $$4 = "105.030"; resized++ } \
+	    { print } END { exit (resized != 1) }' $(ARRAY_LEF) > $(ARRAY_BROKEN)/old_height.lef
+	! $(call array_column,$(ARRAY_BROKEN)/old_height.lef,$(ARRAY_BROKEN)/old_height.log)
+	grep -F 'FAIL  column_1 signal pins on the M4 grid of the column' $(ARRAY_BROKEN)/old_height.log
+	grep -F 'FAIL  column_7 signal pins on the M4 grid of the column' $(ARRAY_BROKEN)/old_height.log
+	grep -F 'FAIL  VDD M8 straps on one pitch through the column' $(ARRAY_BROKEN)/old_height.log
+	grep -F 'FAIL  VSS M8 straps on one pitch through the column' $(ARRAY_BROKEN)/old_height.log
+	test "$$(grep -c '^FAIL  ' $(ARRAY_BROKEN)/old_height.log)" -eq 10
 	@touch $@
 
 # ------------------------------------------------------------------------------
