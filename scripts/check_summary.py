@@ -79,7 +79,7 @@ def main():
     for name, folder in (("Chain 5 with one flop bypassed", "scan_broken"),
                          ("RTL without the fwd_out_tvalid reset", "reset_broken"),
                          ("SS view with one setup arc moved by 20 ps", "liberty_broken"),
-                         ("FF shift view with one hold arc moved by 20 ps", "liberty_shift_broken")):
+                         ("FF shift view with the scan_in[0] or the scan_en hold arc moved by 20 ps", "liberty_shift_broken")):
         seen = (checks / folder / "failed").exists()
         failing_rows.append((name, "failed as required" if seen else "NOT SEEN"))
 
