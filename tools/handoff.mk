@@ -48,7 +48,7 @@ lef: $(VIEWS)/$(TOP).lef
 liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 liberty-shift: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
 spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
-handoff-sdc: $(VIEWS)/$(TOP).sdc
+handoff-sdc: $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_shift.sdc
 handoff-netlist: $(HANDOFF_NETLIST)
 
 scan-flush: $(CHECKS)/scan/passed
@@ -74,6 +74,12 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc &: $(HANDOFF_STAMP) $(
 	VIEW_DB=$(HANDOFF_DB) VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_NETLIST=$(VIEWS)/$(TOP).v \
 	VIEW_SDC=$(VIEWS)/$(TOP).sdc \
 	$(call view_step,scripts/abstract.tcl,$(VIEWS)/logs/abstract.log)
+
+$(VIEWS)/$(TOP)_shift.sdc: $(HANDOFF_STAMP) $(SHIFT_SDC_FILES) scripts/shift_sdc.tcl \
+    scripts/corner_libraries.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEW_DB=$(HANDOFF_DB) VIEW_SDC=$@ \
+	$(call view_step,scripts/shift_sdc.tcl,$(VIEWS)/logs/shift_sdc.log)
 
 # One extraction a corner, although the PDK's rules give the same model to all
 $(VIEWS)/$(TOP)_%.spef: $(HANDOFF_STAMP) scripts/parasitics.tcl
@@ -228,18 +234,33 @@ $(CHECKS)/liberty_shift/passed_%: $(VIEWS)/$(TOP)_shift_%.lib $(CHECKS)/liberty_
 	    cat $(CHECKS)/liberty_shift/compare_$*.log; exit $$status
 	@touch $@
 
-# The FF shift view with the hold arc of the first chain's input moved by 20 ps
-$(CHECKS)/liberty_shift_broken/failed: $(VIEWS)/$(TOP)_shift_ff.lib $(CHECKS)/liberty_shift/ports_ff.txt \
+# The FF shift view with one hold arc moved by 20 ps, first of the first
+# chain's input and then of scan_en to clk. Each copy must fail on its own
+# pin alone.
+SHIFT_BROKEN := $(CHECKS)/liberty_shift_broken
+
+$(SHIFT_BROKEN)/failed: $(VIEWS)/$(TOP)_shift_ff.lib $(CHECKS)/liberty_shift/ports_ff.txt \
     scripts/compare_liberty.py scripts/shift_liberty_arc.py
-	@mkdir -p $(@D)
+	@rm -rf $(SHIFT_BROKEN) && mkdir -p $(SHIFT_BROKEN)
 	python3 scripts/shift_liberty_arc.py --liberty $(VIEWS)/$(TOP)_shift_ff.lib \
 	    --pin 'scan_in[0]' --timing-type hold_rising --shift 20 \
-	    --out $(CHECKS)/liberty_shift_broken/$(TOP)_shift_ff.lib
+	    --out $(SHIFT_BROKEN)/$(TOP)_shift_ff.lib
 	! python3 scripts/compare_liberty.py --mode shift --corner FF \
-	    --liberty $(CHECKS)/liberty_shift_broken/$(TOP)_shift_ff.lib \
+	    --liberty $(SHIFT_BROKEN)/$(TOP)_shift_ff.lib \
 	    --netlist-timing $(CHECKS)/liberty_shift/ports_ff.txt --load $(PORT_LOAD) \
-	    --report $(CHECKS)/liberty_shift_broken/compare_ff.txt > $(CHECKS)/liberty_shift_broken/compare.log 2>&1
-	grep -q 'scan_in\[0\] .* hold .* FAIL' $(CHECKS)/liberty_shift_broken/compare.log
+	    --report $(SHIFT_BROKEN)/compare_ff.txt > $(SHIFT_BROKEN)/compare.log 2>&1
+	grep -q 'scan_in\[0\] .* hold .* FAIL' $(SHIFT_BROKEN)/compare.log
+	test "$$(grep -c 'FAIL$$\|missing in the' $(SHIFT_BROKEN)/compare.log)" -eq 2
+	python3 scripts/shift_liberty_arc.py --liberty $(VIEWS)/$(TOP)_shift_ff.lib \
+	    --pin scan_en --timing-type hold_rising --related-pin clk --shift 20 \
+	    --out $(SHIFT_BROKEN)/$(TOP)_shift_ff_scan_en.lib
+	! python3 scripts/compare_liberty.py --mode shift --corner FF \
+	    --liberty $(SHIFT_BROKEN)/$(TOP)_shift_ff_scan_en.lib \
+	    --netlist-timing $(CHECKS)/liberty_shift/ports_ff.txt --load $(PORT_LOAD) \
+	    --report $(SHIFT_BROKEN)/compare_ff_scan_en.txt > $(SHIFT_BROKEN)/compare_scan_en.log 2>&1
+	cat $(SHIFT_BROKEN)/compare.log $(SHIFT_BROKEN)/compare_scan_en.log
+	test "$$(grep -c '^  scan_en  *clk  *hold .* FAIL$$' $(SHIFT_BROKEN)/compare_scan_en.log)" -eq 2
+	test "$$(grep -c 'FAIL$$\|missing in the' $(SHIFT_BROKEN)/compare_scan_en.log)" -eq 2
 	@touch $@
 
 .DEFAULT_GOAL := $(handoff_default_goal)
