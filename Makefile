@@ -26,7 +26,7 @@ export NETLIST      := $(SYNTH)/$(TOP).v
 export PNR_DIR      := $(PNR)
 
 .PHONY: all synth units floorplan place timing cts route finish gds clocks slack ir \
-        equivalence check check-fails pin-table early picture routed-picture signoff model bench ci clean FORCE
+        equivalence check check-fails pin-table scan-enable-table early picture routed-picture signoff model bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds clocks slack picture routed-picture check
@@ -255,7 +255,7 @@ signoff: all views handoff-checks array-check array-check-fails check-fails
 	$(signoff_run)
 
 # ------------------------------------------------------------------------------
-# Pin and supply tables of the integration notes
+# Tables of the integration notes
 # ------------------------------------------------------------------------------
 
 # Rewrites the committed table from the abstract; PIN_TABLE_RUN names the run
@@ -264,6 +264,19 @@ PIN_TABLE_RUN ?= r06
 pin-table: $(BUILD)/views/$(TOP).lef scripts/pin_table.py
 	python3 scripts/pin_table.py --lef $(BUILD)/views/$(TOP).lef --run $(PIN_TABLE_RUN) \
 	    --out doc/integration_pins.rst
+
+# The scan_en table from the shift-mode views and both modes' SDC;
+# SCAN_ENABLE_TABLE_RUN names the run whose layout they were built on
+SCAN_ENABLE_TABLE_RUN ?= r06
+SCAN_ENABLE_VIEWS     := $(foreach corner,ss tt ff,$(BUILD)/views/$(TOP)_shift_$(corner).lib)
+
+scan-enable-table: $(SCAN_ENABLE_VIEWS) $(BUILD)/views/$(TOP).sdc $(BUILD)/views/$(TOP)_shift.sdc \
+    scripts/scan_enable_table.py scripts/compare_liberty.py scripts/pin_table.py
+	python3 scripts/scan_enable_table.py --run $(SCAN_ENABLE_TABLE_RUN) \
+	    --view SS=$(BUILD)/views/$(TOP)_shift_ss.lib --view TT=$(BUILD)/views/$(TOP)_shift_tt.lib \
+	    --view FF=$(BUILD)/views/$(TOP)_shift_ff.lib \
+	    --func-sdc $(BUILD)/views/$(TOP).sdc --shift-sdc $(BUILD)/views/$(TOP)_shift.sdc \
+	    --out doc/integration_scan_enable.rst
 
 # ------------------------------------------------------------------------------
 # Array check
