@@ -36,15 +36,15 @@ routed database that the closing sign-off run judged.
      - Timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
        (0.77 V, 0 C) with ``scan_en`` and ``test_mode`` at 0
    * - Liberty, shift
-     - Timing models at the same corners with ``scan_en`` and ``test_mode``
-       at 1, from the shift-mode constraints
+     - Timing models at the same corners with ``test_mode`` at 1 and
+       ``scan_en`` timed, from the shift-mode constraints
    * - Netlist
      - Gate-level Verilog after routing, with the scan chains stitched and
        without taps and fill
    * - SPEF
      - Parasitics of the routed block, one file for each corner
    * - SDC
-     - Constraints of the block in functional mode
+     - Constraints of the block in functional mode and in shift mode
 
 Both sets of Liberty models are compared with the timing of the full
 netlist at each corner, and every arc is within 10 ps. The figures are in
@@ -52,9 +52,11 @@ the README. The scan data arcs (``scan_in`` setup and hold, ``scan_out``
 clock to output) are in both sets with the same values. The shift models
 add hold arcs and move the setup arcs of ``rst_n`` and ``apb_presetn`` by
 up to 4.5 ps, because ``test_mode`` bypasses the reset synchronizers.
-``scan_en`` and ``test_mode`` have no arc in either set, because both modes
-hold them constant. The top must hold them static while the chains shift
-and settle them at least one shift cycle before a capture.
+``test_mode`` has no arc in either set, because both modes hold it
+constant, and the top must hold it static for a whole test session.
+``scan_en`` has no arc in the functional models, which hold it at 0. The
+shift models carry its setup and hold to ``clk`` and ``apb_pclk``, which
+are given in section 8.
 
 The SRAM macros have only a typical timing view, which the slow and fast
 corners reuse. Timing figures near them, the power of the macros and the
@@ -246,6 +248,19 @@ stage, and a chain of odd length delivers the complement of its input.
    * - 15
      - ``apb_pclk``
      - 91
+
+``scan_en`` is an input on ``clk`` in shift mode, with the shift port
+budget of the Pensford-DPD interface, section 3. It reaches the SE pin of
+every scan flop on both clocks and the test enable of the four clock gates.
+
+.. include:: integration_scan_enable.rst
+
+The hold of ``scan_en`` to ``clk`` is positive at every corner, because
+the clock insertion to the flops is longer than the shortest branch of the
+block's ``scan_en`` buffer tree. The top must keep ``scan_en`` stable for
+that time after the ``clk`` edge at the block's pin, with its own skew
+added. Chain 15 takes ``scan_en`` against ``apb_pclk``, where the hold is
+negative.
 
 The top may concatenate the chains of the eight instances or drive them in
 parallel. Between instances, the earliest ``scan_out`` of one and the
