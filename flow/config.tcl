@@ -132,6 +132,7 @@ set apb_chain         15
 set scan_twins        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_stage  {*.meta*}
 set scan_en_port      scan_en
+set scan_en_buffer    BUFx6f_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -20,6 +20,16 @@ global_placement -timing_driven -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# buffer_ports leaves scan_en out, as the functional constraints hold it at 0.
+# Its port gets a buffer here, so that no scan-enable pin hangs on the port
+# net and every one sees the delay of the tree that repair builds below it,
+# which the hold check of shift mode needs against the late clk arrivals.
+set scan_en_box [[lindex [[$block findBTerm $scan_en_port] getBPins] 0] getBBox]
+set scan_en_at [list [expr {[$scan_en_box xMax] / double([$block getDbUnitsPerMicron]) + 2.0}] \
+  [expr {([$scan_en_box yMin] + [$scan_en_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+insert_buffer -net $scan_en_port -buffer_cell $scan_en_buffer -location $scan_en_at \
+  -buffer_name scan_en_root -net_name scan_en_tree
+
 estimate_parasitics -placement
 repair_design
 
