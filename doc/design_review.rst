@@ -10,7 +10,9 @@ carrier-configuration model cache hardened as one flat ASAP7 macro, was
 reviewed against the customer's requirements before design work. Concrete
 cases were worked through it, its budgets were recomputed, and only faults
 that could be shown with a failing case were kept. Findings 1 to 9 come from
-that review, and A to F from a second reading of the fixed plan. The fixes
+that review, and A to F from a second reading of the fixed plan. Findings 10
+to 12 come from a review of the release 1.1 change, which puts the outline
+on the column's track grid and times ``scan_en`` in shift mode. The fixes
 are in the Pensford-DPD specification and interface documents, and no
 requirement was eased.
 
@@ -197,3 +199,35 @@ The findings are listed below with the test or run that covers each.
      - Change run with a change to the estimator's own configuration during
        a solve.
        Testbench run ``change``.
+   * - 10
+     - Both first outline candidates relax a target. 259.200 x 103.680 um
+       with the 2.16 um core margin starts at 55.5% utilization, and
+       260.766 x 105.840 um is 2.464:1. No height on the 2.16 um grid meets
+       2.5:1, 54% and at most 27,600 um2 at that margin.
+     - Medium
+     - The core margin is halved to 1.08 um. The die is 259.200 x
+       103.680 um (2.500:1, 26,873.9 um2) around a core of 257.040 x
+       101.520 um, at 53.9% starting utilization.
+     - Layout check (outline, aspect, starting and placed utilization) in
+       run r09, and the die area goal of the whole sign-off run r10.
+   * - 11
+     - M8 supply straps at a pitch of 5.4 um slip by (k x height) modulo
+       5.4 um between abutted instances, so three of seven neighbours have
+       no overlap with a uniform M8 grid of the top.
+     - Medium
+     - The M8 pitch is 5.76 um, a divisor of the die height and 72 M8
+       tracks, 18 positions in each instance.
+     - Array check of run r10 (every M8 supply pin of eight abutted
+       instances on one pitch, every signal pin on one M4 track grid), seen
+       failing on the 1.0 die height and on the 1.0 abstract.
+   * - 12
+     - An input delay of ``scan_en`` on ``apb_pclk`` as well as ``clk``
+       launches to all sinks, so each ``clk`` scan-enable pin gets a
+       same-edge hold check from ``apb_pclk`` (about 20 ps arrival) against
+       ``clk`` (177 ps mean at FF) and needs 150 to 190 ps of hold padding.
+     - Medium
+     - ``scan_en`` is timed against ``clk`` alone. The ``apb_pclk`` sinks of
+       chain 15 are timed from that reference at the tester period.
+     - Shift-mode timing at FF with ``scan_en`` free in runs r09 and r10,
+       and the shift-mode Liberty comparison, which covers the ``scan_en``
+       arcs within 10 ps.

@@ -787,6 +787,24 @@ of a synchronizer, to avoid a metastable value reaching ``scan_out``. In the
 RTL ``scan_out`` is tied to 0 and ``scan_in`` is unused. With about 13,500
 clk registers on the chains (section 12) each clk chain holds about 900.
 
+``test_mode`` is set to 1 for a whole test session. It bypasses the two
+reset synchronizers, so that the resets follow their pins. ``scan_en``
+selects the scan input of every scan flop and opens the test enable of every
+clock gate. A pattern is shifted in with ``scan_en`` at 1 at the tester
+period of 10 ns on both clocks. For the capture, ``scan_en`` falls after a
+shift edge, one capture edge of each clock loads the functional inputs with
+the clock gates on their own enables, and ``scan_en`` rises again before
+the next shift edge. Shift mode times both transitions of ``scan_en`` at
+the tester period, against ``clk`` alone (3.0 ns at most after the mean
+``clk`` arrival, and no hold budget from it), and times the functional
+paths of the capture at the same period. A capture at the functional clock
+rate is not timed.
+
+The ``scan_en`` pin drives one buffer beside the pin, and the scan-enable
+pins hang on a buffer tree behind it. Its shortest branch must be slower
+than the clock insertion of the latest flop less the mean, plus the 8 ps of
+hold uncertainty, which is about 30 to 45 ps at FF.
+
 11 Physical Design
 ==================
 
@@ -807,12 +825,60 @@ derived from the cell area.
 
 The trial synthesis gave 10,908 um2 of cells at K = 4 (run r01 and the
 placement that followed), which with 3,160 um2 of macros and 54% gives a
-core of 26,028 um2. On the site and row grid this is 4,786 sites by 373
-rows, 258.444 x 100.710 um, and with a margin of 2.16 um on each side the
-die is 262.764 x 105.030 um (27,598 um2). This outline was frozen with the
-RTL. It no longer follows the netlist, because the SoC stacks the instances
-in a column at a pitch of 105.030 um. A later netlist must fit it, and the
-floorplan stops when one needs more than 58% of the core.
+core of 26,028 um2. Release 1.0 put this on the site and row grid as 4,786
+sites by 373 rows with a margin of 2.16 um, a die of 262.764 x 105.030 um.
+
+The SoC stacks the instances in a column at the die height. The height
+must therefore be a whole number of rows (0.270 um), M4 tracks (0.048 um)
+and M8 tracks (0.080 um), so that the rows, the M4 pins and the M8 supply
+straps of every instance lie on the grid of the one below. The least common
+multiple of the three is 2.16 um, and 105.030 um is not on that grid. The
+candidates on it are compared below, with the starting utilization on the
+trial synthesis's cells and the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 16 22 20
+
+   * - Die (um)
+     - Margin (um)
+     - Aspect
+     - Die area (um2)
+     - Core (um)
+     - Starting utilization
+   * - 262.764 x 105.030
+     - 2.16
+     - 2.502:1
+     - 27,598.1
+     - 258.444 x 100.710
+     - 54.0%, height off the grid
+   * - 259.200 x 103.680
+     - 2.16
+     - 2.500:1
+     - 26,873.9
+     - 254.880 x 99.360
+     - 55.5%
+   * - 260.766 x 105.840
+     - 2.16
+     - 2.464:1
+     - 27,599.5
+     - 256.446 x 101.520
+     - 54.0%
+   * - 259.200 x 103.680
+     - 1.08
+     - 2.500:1
+     - 26,873.9
+     - 257.040 x 101.520
+     - 53.9%
+
+Only the last meets 2.5:1, 54% and the die area of at most 27,600 um2
+together, so the margin is 1.08 um (4 rows, 20 sites), which still holds
+the endcaps, the pin access on M4 and the supply pins (run r09). The die is
+259.200 x 103.680 um, 2,160 M4 tracks and 1,296 M8 tracks high, and the
+core 4,760 sites by 376 rows (257.040 x 101.520 um). The outline is frozen.
+A later netlist must fit it, and the floorplan stops when one needs more
+than 58% of the core. The netlist of run r09 started at 53.9% and was
+placed at 60.0%.
 
 11.2 Floorplan
 --------------
@@ -825,11 +891,14 @@ The south band holds the feedback front end, the regressor, the QR array, the
 back-substitution unit and the cache controller.
 
 The four stores stand in one row against the south core edge, below the QR
-array, flush with the east core edge (x = 139 to 261 um in run r02). They are
+array, flush with the east core edge (x = 137 to 258 um in run r09). The
+core edge lies half an M4 track off the track grid, so the stores stand
+0.024 um above it, where their M4 pins meet the tracks. Every macro stands
+on the M4 track grid. They are
 placed in mirrored pairs whose pins face a shared channel of 16.4 um, which
 leaves 14.26 um of tapped rows between the halos for the arbiter registers
 and the hold buffers of the macro inputs. The K branch tables stand in a
-column at a third of the width (x = 88 um), between the branch select stage
+column at a third of the width (x = 86 um), between the branch select stage
 and the multipliers, centred on the boundary of the two bands with the cache
 controller below them. The tables stand three M4 tracks (0.144 um) apart,
 because the lowest read-data pin of each lies 0.048 um above its edge and M4
@@ -859,7 +928,10 @@ abut the neighbouring instances. The pin sides are listed below.
    * - North, south
      - None
 
-The west edge carries 171 pins and the east edge 49.
+The west edge carries 171 pins and the east edge 49. Every pin is centred
+on an M4 track (0.012 um plus a multiple of 0.048 um from the south edge of
+the die). The die height is a whole number of tracks, so the pins of all
+eight instances in the column lie on one track grid.
 
 11.4 Power Grid
 ---------------
@@ -868,8 +940,13 @@ The grid has M1 and M2 rails on the cell rows, M5 and M6 straps at 5.4 um,
 M7 straps at 21.6 um, and M8 and M9 straps that are the block's supply
 pins. The M9 straps run the full height at a pitch of 21.6 um and at the
 same x in all instances, so they join across the stack by abutment. The M8
-straps run at 5.4 um from the west to the east edge, where the top's grid
-joins them. M8 carries no signal, so its density costs no routing track.
+straps run from the west to the east edge, where the top's grid joins them.
+Each net repeats at 5.76 um, which is 72 M8 tracks and divides the die
+height into 18 positions, so the M8 pins of the column keep one pitch from
+instance to instance. Each strap is centred on an M8 track. The straps must
+lie inside the core, so VSS fills all 18 positions and VDD 17, and the
+empty VDD position at the north edge recurs in every instance. M8 carries
+no signal, so its density costs no routing track.
 
 Each macro has a grid of its own over its outline. M5 straps at 2.16 um
 cross its M4 supply stripes, and M6 and M7 straps (2.16 um over the tables,
