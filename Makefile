@@ -25,7 +25,7 @@ export SHIFT_SDC
 export NETLIST      := $(SYNTH)/$(TOP).v
 export PNR_DIR      := $(PNR)
 
-.PHONY: all synth units floorplan place timing cts route finish gds clocks slack ir \
+.PHONY: all synth units floorplan place timing cts route finish gds clocks slack endpoints ir \
         equivalence check check-fails pin-table scan-enable-table early picture routed-picture signoff model bench ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -170,6 +170,23 @@ $(REPORTS)/slack_$(REPORT_STAGE)_shift_%.txt: export SLACK_SDC := $(SHIFT_SDC)
 $(REPORTS)/slack_$(REPORT_STAGE)_%.txt: $(PNR)/$(REPORT_STAGE).odb $(STAMPS)/report.sum
 	SLACK_DB=$(PNR)/$(REPORT_STAGE).odb SLACK_CORNER=$(lastword $(subst _, ,$*)) SLACK_REPORT=$@ \
 	    $(call route_step,flow/slack_report.tcl,$(PNR)/logs/slack_$(REPORT_STAGE)_$*.log)
+
+# Ten worst setup and hold endpoints of each mode at SS and FF, on the
+# parasitics of the views
+ENDPOINT_CORNERS := ss ff
+ENDPOINT_SPEFS   := $(foreach corner,$(ENDPOINT_CORNERS),$(BUILD)/views/$(TOP)_$(corner).spef)
+
+endpoints: $(PNR)/6_final.odb $(ENDPOINT_SPEFS) scripts/worst_endpoints.tcl $(SHIFT_SDC) $(SDC_FILES)
+	for mode in func shift; do \
+	    sdc=$(FUNC_SDC); test $$mode = func || sdc=$(SHIFT_SDC); \
+	    for corner in $(ENDPOINT_CORNERS); do \
+	        VIEW_DB=$(PNR)/6_final.odb VIEW_SPEF=$(BUILD)/views/$(TOP)_$$corner.spef \
+	        VIEW_CORNER=$$(echo $$corner | tr a-z A-Z) VIEW_MODE=$$mode VIEW_MODE_SDC=$$sdc \
+	        ENDPOINT_REPORT=$(REPORTS)/endpoints_$${mode}_$$corner.txt \
+	        $(call route_step,scripts/worst_endpoints.tcl,$(PNR)/logs/endpoints_$${mode}_$$corner.log) || exit 1; \
+	    done; \
+	done
+	cat $(foreach mode,func shift,$(foreach corner,$(ENDPOINT_CORNERS),$(REPORTS)/endpoints_$(mode)_$(corner).txt))
 
 # ------------------------------------------------------------------------------
 # Static drop

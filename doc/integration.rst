@@ -74,29 +74,31 @@ The placement of the instances is given below.
    * - Item
      - Value
    * - Outline
-     - 262.764 x 105.030 um (27,598 um2)
+     - 259.200 x 103.680 um (26,873.9 um2)
    * - Column pitch
-     - 105.030 um, abutted north to south
+     - 103.680 um, abutted north to south
    * - Orientation
      - R0 for all eight, inputs on the west edge
    * - Placement grid
-     - Outline is 4,866 sites by 389 rows of the ASAP7 site
+     - Outline is 4,800 sites by 384 rows of the ASAP7 site
        (0.054 x 0.270 um)
+   * - Track grid
+     - Height is 2,160 M4 tracks (0.048 um) and 1,296 M8 tracks (0.080 um)
    * - Routing over the block
      - None, M1 to M9 are blocked
 
 The instances abut north to south, and the north and south edges carry no
 pins. All eight use the same orientation, so that each instance has its
 inputs on the west and its outputs on the east and its M9 straps at the
-same x. The project's array check places eight abstracts so and finds them
-legal, with every M9 supply pin at the same x.
-
-The die height of 105.030 um is a whole number of rows but not of M4
-tracks (0.048 um). At a pitch of 105.030 um instance k therefore has its
-pins k x 6 nm (modulo 48 nm) off the M4 tracks of instance 0. A top that
-routes on a uniform M4 track grid either accepts off-track access to seven
-of the eight instances or stacks them at 105.840 um, a multiple of both the
-row and the M4 pitch, with 0.81 um between instances.
+same x. The die height is a multiple of 2.16 um, the least common multiple
+of the row, the M4 pitch and the M8 pitch, so every instance keeps its
+rows, its M4 pins and its M8 supply pins on the grid of the instance below.
+The project's array check places eight abstracts so and finds them legal,
+with every signal pin on one M4 track grid (0.012 um plus a multiple of
+0.048 um from the south edge of the column), the M8 supply pins of each net
+on one pitch of 5.76 um, and every M9 supply pin at the same x. On the 1.0
+abstract, 105.030 um high, the same check fails, because instance k has
+its pins k x 6 nm off the M4 grid and its M8 straps off the pitch.
 
 4 Pin Plan
 ==========
@@ -114,7 +116,9 @@ crest-factor reduction to the DAC interface.
 The M9 straps run the full height and join the neighbours' straps by
 abutment, so they form continuous straps along the column at the x of the
 table above. The M8 straps reach the west and east edges, where the top's
-grid must join them. Inside the block the M8 straps cross every macro, and
+grid must join them. Each net's M8 straps repeat at 5.76 um through the
+whole column (18 positions in each instance, of which VDD uses 17), so a
+top grid at that pitch meets every one of them. Inside the block the M8 straps cross every macro, and
 each macro has its own M5 to M7 straps up to them (Pensford-DPD
 specification, section 11.4).
 
