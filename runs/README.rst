@@ -25,6 +25,8 @@ means that the stage did not produce the figure.
    r05  61037b9         placement       +12.0   0       --        --           --   12,483  ``r05_ir_trace.rst``
    r06  32567d7         whole sign-off  +57.9   0       +7.8      6 (derated)  0    12,825  ``r06_signoff.rst``
    r07  c8eb99c         release run     +57.9   0       +7.8      6 (derated)  0    12,825  ``r07_release.rst``
+   r08  3046bce         routed (flow)   +55.2   0       +8.1      1 (derated)  0    12,828  ``r08_outline_trial.rst``
+   r09  21427c3         routed (flow)   +55.9   0       +8.8      2 (derated)  0    12,800  ``r09_scan_enable_tree.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -34,4 +36,5 @@ uncertainty, with ideal clocks. From r03 on, slack is the sign-off
 command's, extracted, at SS for setup and FF for hold, and overflow counts
 global-route edges over the derated capacity (none over the real track
 count). The r03 layout was built from the flow stages before they were
-committed.
+committed. The slack of r08 and r09 is the project's own extracted report,
+one corner in a session, at SS for setup and FF for hold.
