@@ -105,7 +105,7 @@ accepts each beat.
    * - scan_en
      - in
      - 1
-     -
+     - clk
      - Scan shift enable, also the test enable of the clock gates
    * - test_mode
      - in
@@ -166,8 +166,9 @@ uncertainty is 30 ps for setup and 8 ps for hold.
      - 3.0 ns
      - 3.0 ns
 
-In scan shift both clocks run at 10 ns with ``scan_en`` = 1 and
-``test_mode`` = 1.
+In scan test both clocks run at 10 ns with ``test_mode`` = 1. ``scan_en``
+is 1 while the chains shift and 0 for a capture, and in shift mode it is
+timed against ``clk`` alone, for its sinks on both clocks.
 
 4 Sample Streams
 ================
