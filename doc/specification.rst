@@ -973,9 +973,11 @@ the logic. There are 58 groups of ten gates and two scan flops, 870 cells
 with their tie cells, or 1.1% of the cells. Each group holds two NAND2, two
 NOR2, two INV, a BUF, an AOI21, an OAI21 and an XOR2 of the x1 and x2
 sizes, and two SDFHx1. The groups stand on a 12 by 6 grid over the core,
-leaving out points within 3 um of a macro, so that 35 of them lie in the
-north half and 23 in the south half, and the legalizer puts each group in
-the free sites nearest its point. All inputs are tied low through tie cells
+whose points lie 21.42 um apart from west to east and 16.92 um from south
+to north on the core of 257.040 x 101.520 um. Points within 3 um of a macro
+are left out, so that 35 groups lie in the north half and 23 in the south
+half (run r09), and the legalizer puts each group in the free sites nearest
+its point. All inputs are tied low through tie cells
 of the group. The gates and ties are dont_touch. The flops hang on ``clk``
 and are balanced by the clock tree, so that a change can use them without a
 new clock route. They stay off the scan chains. Their instance names begin
