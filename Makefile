@@ -276,7 +276,7 @@ signoff: all views handoff-checks array-check array-check-fails check-fails
 # ------------------------------------------------------------------------------
 
 # Rewrites the committed table from the abstract; PIN_TABLE_RUN names the run
-PIN_TABLE_RUN ?= r06
+PIN_TABLE_RUN ?= r10
 
 pin-table: $(BUILD)/views/$(TOP).lef scripts/pin_table.py
 	python3 scripts/pin_table.py --lef $(BUILD)/views/$(TOP).lef --run $(PIN_TABLE_RUN) \
@@ -284,7 +284,7 @@ pin-table: $(BUILD)/views/$(TOP).lef scripts/pin_table.py
 
 # The scan_en table from the shift-mode views and both modes' SDC;
 # SCAN_ENABLE_TABLE_RUN names the run whose layout they were built on
-SCAN_ENABLE_TABLE_RUN ?= r06
+SCAN_ENABLE_TABLE_RUN ?= r10
 SCAN_ENABLE_VIEWS     := $(foreach corner,ss tt ff,$(BUILD)/views/$(TOP)_shift_$(corner).lib)
 
 scan-enable-table: $(SCAN_ENABLE_VIEWS) $(BUILD)/views/$(TOP).sdc $(BUILD)/views/$(TOP)_shift.sdc \

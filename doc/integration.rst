@@ -181,17 +181,17 @@ session. The top balances the eight instances with these figures.
      - Skew
      - Run
    * - SS
-     - 281 ps
-     - 54 ps
-     - r06
+     - 277 ps
+     - 44 ps
+     - r10
    * - TT
-     - 214 ps
-     - 43 ps
-     - r06
+     - 209 ps
+     - 34 ps
+     - r10
    * - FF
-     - 177 ps
-     - 38 ps
-     - r06
+     - 170 ps
+     - 28 ps
+     - r10
 
 The limits are 350 ps of insertion and 80 ps of skew at each corner. The
 eight ``clk`` pins lie on one vertical line, one instance height apart, and
@@ -259,17 +259,21 @@ every scan flop on both clocks and the test enable of the four clock gates.
 
 .. include:: integration_scan_enable.rst
 
-The hold of ``scan_en`` to ``clk`` is positive at every corner, because
-the clock insertion to the flops is longer than the shortest branch of the
-block's ``scan_en`` buffer tree. The top must keep ``scan_en`` stable for
-that time after the ``clk`` edge at the block's pin, with its own skew
-added. Chain 15 takes ``scan_en`` against ``apb_pclk``, where the hold is
-negative.
+The ``scan_en`` pin drives one buffer, so its load is about 1.3 fF. Its
+hold to ``clk`` is positive at every corner, because the clock insertion to
+the flops is longer than the shortest branch of the ``scan_en`` tree. This
+is the hold budget of ``clk``: the top must keep ``scan_en`` stable for
+152 ps at SS, 125 ps at TT and 108 ps at FF after the ``clk`` edge at the
+block's pin, with its own skew between that edge and ``scan_en`` added. The
+hold to ``apb_pclk`` is negative, so ``apb_pclk`` sets no hold budget, and
+``scan_en`` must settle 615 ps at SS before an ``apb_pclk`` edge, counted
+at the block's ``apb_pclk`` pin.
 
 The top may concatenate the chains of the eight instances or drive them in
-parallel. Between instances, the earliest ``scan_out`` of one and the
-``scan_in`` hold of the next leave at least 87 ps at FF in the Liberty
-models, without the top's wire and skew. The spare flops and the two reset
+parallel. Between instances, the earliest ``scan_out`` of one (194 ps
+after ``clk`` at its pin) and the latest ``scan_in`` hold of the next
+(115 ps) leave 79 ps at FF in the flat timing that the views are compared
+with (run r10), without the top's wire and skew. The spare flops and the two reset
 synchronizers are off the chains.
 
 9 Feedback Alignment and FB_DELAY
