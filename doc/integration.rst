@@ -135,8 +135,8 @@ adds to it.
      - Value
      - Run
    * - Power at TT, workload, one instance
-     - 60.6 mW (estimate)
-     - r06
+     - 60.1 mW (estimate)
+     - r10
    * - of which the four stores
      - 19.3 mW (estimate)
      - r06
@@ -153,8 +153,8 @@ adds to it.
      - 5.4 mV, 0.77% (own estimate)
      - r06
    * - Static drop by the sign-off command, fed at M9 only
-     - 7.2 mV VDD (1.02%), 4.7 mV VSS (0.67%)
-     - r06
+     - 6.8 mV VDD (0.97%), 4.3 mV VSS (0.62%)
+     - r10
 
 The macro power is the typical Liberty view's power at the workload's
 activity, with the allowance that the specification adds, so all power

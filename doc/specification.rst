@@ -963,7 +963,9 @@ each store about 4.8 mW (2.0 mW allowance). The column of four tables
 therefore carries about 39 uW/um2 on 351 um2, against 2.2 uW/um2 for the
 whole block. With only the core grid this column dropped 30.8 mV (run r04),
 nearly all of it on the M6 and M7 straps around it. With the macro grids
-the drop is about 5 mV on either rail (run r05).
+the drop is about 5 mV on either rail (run r05). On the outline of section
+11.1 the sign-off command reads 6.8 mV (0.97%) on VDD and 4.3 mV (0.62%) on
+VSS, fed over the 36 M9 pin shapes of each rail alone (run r10).
 
 11.5 Spare Cells
 ----------------
@@ -1017,7 +1019,8 @@ corner is listed below.
      - 300
 
 The insertion delay must be at most 350 ps and the skew at most 80 ps at
-each corner. The ``apb_pclk`` tree serves only the west-edge APB logic.
+each corner. The routed tree of run r10 has 277, 209 and 170 ps of
+insertion and 44, 34 and 28 ps of skew at SS, TT and FF. The ``apb_pclk`` tree serves only the west-edge APB logic.
 
 11.7 Cells and Routing
 ----------------------
