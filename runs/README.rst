@@ -27,6 +27,8 @@ means that the stage did not produce the figure.
    r07  c8eb99c         release run     +57.9   0       +7.8      6 (derated)  0    12,825  ``r07_release.rst``
    r08  3046bce         routed (flow)   +55.2   0       +8.1      1 (derated)  0    12,828  ``r08_outline_trial.rst``
    r09  21427c3         routed (flow)   +55.9   0       +8.8      2 (derated)  0    12,800  ``r09_scan_enable_tree.rst``
+   r10  f55b99b         whole sign-off  +59.9   0       +8.7      2 (derated)  0    12,800  ``r10_signoff.rst``
+   r11  d351ae3         release run     +59.9   0       +8.7      2 (derated)  0    12,800  ``r11_release.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -37,4 +39,5 @@ command's, extracted, at SS for setup and FF for hold, and overflow counts
 global-route edges over the derated capacity (none over the real track
 count). The r03 layout was built from the flow stages before they were
 committed. The slack of r08 and r09 is the project's own extracted report,
-one corner in a session, at SS for setup and FF for hold.
+one corner in a session, at SS for setup and FF for hold. The layouts of
+r09 and r10 are the same, byte for byte, and r11 judges the build of r10.
