@@ -393,3 +393,4 @@ ci: model bench place timing equivalence early check check-fails
 clean:
 	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff \
 	    $(BUILD)/$(TOP)_place.png $(BUILD)/$(TOP)_routed.png
+include eco/eco1.mk

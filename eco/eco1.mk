@@ -1,0 +1,26 @@
+# ==============================================================================
+# eco1.mk : release 1.2 metal-only ECO on the 1.1 layout
+# ==============================================================================
+
+ECO1          := $(BUILD)/eco1
+ECO1_SRC      := $(ECO1)/src
+ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO1_ORIGINAL := $(RTL_FILES) $(wildcard rtl/models/*.sv) $(wildcard tb/*) \
+                 $(wildcard model/*.py) design.json
+
+.PHONY: eco1-src
+
+# ------------------------------------------------------------------------------
+# Patched copy of the RTL, testbench and model
+# ------------------------------------------------------------------------------
+
+eco1-src: $(ECO1_SRC)/design.json
+
+$(ECO1_SRC)/design.json: $(ECO1_PATCHES) $(ECO1_ORIGINAL) eco/design_paths.py
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	    patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	python3 eco/design_paths.py --design design.json --prefix $(ECO1_SRC) \
+	    --out $@
