@@ -65,8 +65,12 @@ eq_reference = $(SYNTHESIS) ref --top $(TOP) --threads $(THREADS) \
                --findings $(EQ_DIR)/in/findings.txt \
                -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
 
-eq_netlist   = python3 tools/strip_port.py scan_out $(PNR)/2_place.v $(EQ_DIR)/in/netlist.v \
-               && cp -r $(SYNTH)/stages $(EQ_DIR)/in/stages
+# The placed netlist and its synthesis hints, unless a target names others
+EQ_NETLIST     ?= $(PNR)/2_place.v
+EQ_STAGES      ?= $(SYNTH)/stages
+
+eq_netlist   = python3 tools/strip_port.py scan_out $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v \
+               && cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 
 eq_job       = sed 's|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_CELL_LIBS),'"'"'$(lib)'"'"'))|' \
                tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
