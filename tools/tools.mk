@@ -92,6 +92,3 @@ signoff_run = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/si
 # $(call signoff_config,NAME): the whole run of another configuration
 signoff_config = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) \
                  $(SIGNOFF_FLAGS)
-
-# $(call signoff_checks,NAME,CHECKS,OUT): some checks of a configuration
-signoff_checks = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --only $(2) --out $(3)
