@@ -265,11 +265,14 @@ $(BUILD)/$(TOP)_routed.png: $(STAMPS)/routed_picture.sum
 	$(call draw,flow/routed_picture.tcl,$(PNR)/logs/routed_picture.log)
 	$(call shrink,$(PNR)/reports/routed_full.png,$@)
 
-# The whole sign-off, alone on the machine: it takes about 50 minutes and up
-# to 36 GB. The layout, the views and the project's own checks come first.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: all views handoff-checks array-check array-check-fails check-fails
-	$(signoff_run)
+# The whole sign-off of release 1.1 and of the ECO, alone on the machine:
+# each run takes about 50 minutes and up to 36 GB. The layouts, the views and
+# the project's own checks come first. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+signoff: all views handoff-checks array-check array-check-fails check-fails eco1-all
+	$(signoff_run); status=$$?; \
+	$(call signoff_config,$(TOP)_eco1) || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Tables of the integration notes
@@ -383,8 +386,9 @@ bench:
 # ------------------------------------------------------------------------------
 
 # The test command of the README: model, testbench, the flow through
-# placement, equivalence, the early sign-off run and the layout check
-ci: model bench place timing equivalence early check check-fails
+# placement, equivalence, the early sign-off run and the layout check, then
+# the ECO's patched model and testbench
+ci: model bench place timing equivalence early check check-fails eco1-ci
 
 # ------------------------------------------------------------------------------
 # Housekeeping

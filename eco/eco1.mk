@@ -4,11 +4,25 @@
 
 ECO1          := $(BUILD)/eco1
 ECO1_SRC      := $(ECO1)/src
+ECO1_PNR      := $(ECO1)/pnr
+ECO1_REPORTS  := $(ECO1_PNR)/reports
 ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO1_ORIGINAL := $(RTL_FILES) $(wildcard rtl/models/*.sv) $(wildcard tb/*) \
                  $(wildcard model/*.py) design.json
+ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_START    := $(PNR)/6_final.odb
+ECO1_CHAIN    := 12
 
-.PHONY: eco1-src
+.PHONY: eco1 eco1-all eco1-ci eco1-src eco1-synth eco1-layout eco1-views eco1-timing \
+        eco1-equivalence eco1-bench
+
+eco1: eco1-synth eco1-layout eco1-views eco1-timing eco1-equivalence
+
+# Everything that the sign-off of the ECO reads, and the project's own checks
+eco1-all: eco1
+
+# The patched model and testbench, for continuous integration
+eco1-ci: eco1-bench
 
 # ------------------------------------------------------------------------------
 # Patched copy of the RTL, testbench and model
@@ -24,3 +38,109 @@ $(ECO1_SRC)/design.json: $(ECO1_PATCHES) $(ECO1_ORIGINAL) eco/design_paths.py
 	done
 	python3 eco/design_paths.py --design design.json --prefix $(ECO1_SRC) \
 	    --out $@
+
+$(ECO1_RTL): $(ECO1_SRC)/design.json
+
+eco1-bench: $(ECO1_SRC)/design.json
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(THREADS) --only $(BENCH_CHECKS) \
+	    --out $(ECO1)/signoff-bench
+
+# ------------------------------------------------------------------------------
+# ECO layout: edit, scratch route, splice, database
+# ------------------------------------------------------------------------------
+
+STAMP_eco1_edit   := $(ECO1_START) $(PNR)/reports/scan_chains.txt eco/eco1_edit.tcl
+STAMP_eco1_route  := $(ECO1_PNR)/edit.def flow/config.tcl eco/eco1_route.tcl
+STAMP_eco1_finish := $(ECO1_PNR)/6_final.def $(LATE_FILES) eco/eco1_finish.tcl
+
+$(STAMPS)/eco1_edit.sum: $(ECO1_START)
+$(STAMPS)/eco1_route.sum: $(ECO1_PNR)/edit.def
+$(STAMPS)/eco1_finish.sum: $(ECO1_PNR)/6_final.def
+
+eco1-layout: $(ECO1_PNR)/6_final.odb
+
+$(ECO1_PNR)/edit.def: $(STAMPS)/eco1_edit.sum
+	@mkdir -p $(ECO1_REPORTS) $(ECO1_PNR)/logs
+	ECO_START_DB=$(ECO1_START) ECO_EDIT_DB=$(ECO1_PNR)/edit.odb ECO_EDIT_DEF=$@ \
+	ECO_NETS=$(ECO1_REPORTS)/eco_nets.txt ECO_SPARES=$(ECO1_REPORTS)/spares_used.txt \
+	ECO_CHAIN=$(ECO1_CHAIN) ECO_CHAINS_IN=$(PNR)/reports/scan_chains.txt \
+	ECO_CHAINS_OUT=$(ECO1_REPORTS)/scan_chains.txt \
+	    $(call route_step,eco/eco1_edit.tcl,$(ECO1_PNR)/logs/eco1_edit.log)
+
+$(ECO1_REPORTS)/eco_nets.txt $(ECO1_REPORTS)/spares_used.txt $(ECO1_REPORTS)/scan_chains.txt: \
+    $(ECO1_PNR)/edit.def
+
+$(ECO1_PNR)/scratch.def: $(STAMPS)/eco1_route.sum
+	PNR_DIR=$(ECO1_PNR) ECO_EDIT_DEF=$(ECO1_PNR)/edit.def ECO_NETS=$(ECO1_REPORTS)/eco_nets.txt \
+	ECO_ROUTE_DRC=$(ECO1_REPORTS)/route_drc.rpt ECO_ROUTED_DEF=$@ \
+	    $(call route_step,eco/eco1_route.tcl,$(ECO1_PNR)/logs/eco1_route.log)
+
+$(ECO1_PNR)/6_final.def: $(ECO1_PNR)/scratch.def eco/eco1_splice.py
+	python3 eco/eco1_splice.py --edited $(ECO1_PNR)/edit.def --routed $< \
+	    --nets $(ECO1_REPORTS)/eco_nets.txt --out $@
+
+# The sub-make below takes this database as made, so the reports that follow
+# it by date alone are removed with each new one
+$(ECO1_PNR)/6_final.odb: $(STAMPS)/eco1_finish.sum
+	rm -f $(ECO1_REPORTS)/clock_6_final_* $(ECO1_REPORTS)/slack_6_final_*
+	PNR_DIR=$(ECO1_PNR) ECO_FINAL_DEF=$(ECO1_PNR)/6_final.def \
+	    $(call route_step,eco/eco1_finish.tcl,$(ECO1_PNR)/logs/eco1_finish.log)
+
+$(ECO1_PNR)/6_final.v $(ECO1_PNR)/6_final.spef: $(ECO1_PNR)/6_final.odb
+
+# ------------------------------------------------------------------------------
+# Resynthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+eco1-synth: $(ECO1)/synth/$(TOP).v
+
+$(ECO1)/synth/$(TOP).v: RTL_FILES := $(ECO1_RTL)
+$(ECO1)/synth/$(TOP).v: $(ECO1_SRC)/design.json $(SDC_FILES) tools/synth.tcl
+	@mkdir -p $(@D)
+	$(call synthesize,flat,$(@D),$(@D)/synth.log)
+
+# ------------------------------------------------------------------------------
+# Views, project checks and reports on the ECO layout
+# ------------------------------------------------------------------------------
+
+# The flow's own rules run on the ECO's build folder, with its database taken
+# as made, so that nothing of the 1.1 flow is redone there
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" \
+            $(foreach file,odb def v spef,-o $(ECO1_PNR)/6_final.$(file))
+
+eco1-views: $(ECO1_PNR)/6_final.odb $(ECO1_RTL)
+	$(ECO1_MAKE) gds views handoff-checks array-check array-check-fails routed-picture
+
+eco1-timing: $(ECO1_PNR)/6_final.odb $(ECO1_REPORTS)/eco_paths.txt
+	$(ECO1_MAKE) clocks slack
+
+# The ECO's own paths in each mode at SS and FF, one session each
+ECO1_PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF, \
+                         $(ECO1_REPORTS)/eco_paths_$(mode)_$(corner).txt))
+
+$(ECO1_REPORTS)/eco_paths.txt: $(ECO1_PATH_REPORTS)
+	cat $^ > $@
+
+$(ECO1_REPORTS)/eco_paths_func_%.txt: PATHS_SDC := $(FUNC_SDC)
+$(ECO1_REPORTS)/eco_paths_shift_%.txt: PATHS_SDC := $(SHIFT_SDC)
+$(ECO1_REPORTS)/eco_paths_%.txt: $(ECO1_PNR)/6_final.odb eco/eco1_paths.tcl $(SDC_FILES) $(SHIFT_SDC)
+	PNR_DIR=$(ECO1_PNR) PATHS_DB=$(ECO1_PNR)/6_final.odb PATHS_SDC=$(PATHS_SDC) \
+	PATHS_MODE=$(firstword $(subst _, ,$*)) PATHS_CORNER=$(lastword $(subst _, ,$*)) PATHS_REPORT=$@ \
+	    $(call route_step,eco/eco1_paths.tcl,$(ECO1_PNR)/logs/eco_paths_$*.log)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the ECO netlist and the patched RTL
+# ------------------------------------------------------------------------------
+
+eco1-equivalence: $(ECO1)/equivalence/passed
+
+$(ECO1)/equivalence/passed: EQ_DIR := $(ECO1)/equivalence
+$(ECO1)/equivalence/passed: EQ_NETLIST := $(ECO1_PNR)/6_final.v
+$(ECO1)/equivalence/passed: RTL_FILES := $(ECO1_RTL)
+$(ECO1)/equivalence/passed: $(ECO1_PNR)/6_final.v $(ECO1_SRC)/design.json $(EQ_INPUTS)
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(eq_reference)
+	$(eq_netlist)
+	$(eq_job)
+	$(eq_run)
+	@touch $@

@@ -70,6 +70,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The ECO script lists the 51 nets whose pins it changes, in its nets report
+[[goal]]
+figure = "nets_rerouted"
+max    = 51
+
 # Crossings and scan
 # ------------------------------------------------------------------
 
