@@ -12,6 +12,10 @@ output on the core clock, an APB3 control port on its own asynchronous clock,
 and scan ports. K is the top-level parameter NUM_BRANCHES. The arithmetic,
 the pipeline and the derived budgets are in the Pensford-DPD specification.
 
+This document covers releases 1.1 and 1.2. Release 1.2 adds the output clip
+flag OUT_CLIP in STATUS[7] and reads a new revision in ID (section 6.1), and
+it behaves otherwise as release 1.1.
+
 2 Ports
 =======
 
@@ -214,8 +218,9 @@ during a core reset. An APB reset clears it to 0.
 6.1 Register Map
 ----------------
 
-The registers are 32 bits wide at the byte addresses listed below. The
-reset values are those after a core reset. An APB reset changes no register.
+The registers of release 1.2 are 32 bits wide at the byte addresses listed
+below. The reset values are those after a core reset. An APB reset changes
+no register.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +234,8 @@ reset values are those after a core reset. An APB reset changes no register.
    * - 0x000
      - ID
      - RO
-     - 0x50440100 + K
-     - 0x50440104 at K = 4
+     - 0x50440200 + K
+     - 0x50440204 at K = 4
    * - 0x004
      - CTRL
      - RW
@@ -238,11 +243,11 @@ reset values are those after a core reset. An APB reset changes no register.
      - [0] BYPASS, [1] ADAPT, [2] AUTO_REFRESH
    * - 0x008
      - STATUS
-     - RO, W1C on [6:5]
+     - RO, W1C on [7:5]
      - 0x0
      - [0] INIT_DONE, [1] CHANGE_BUSY, [2] UPDATE_BUSY, [3] SOLVE_BUSY,
-       [4] REBUILD_BUSY, [5] DIAG_LOW, [6] LOG_OVERFLOW, [9:8] ACTIVE_CFG,
-       [11:10] EST_CFG, [12] PAGE
+       [4] REBUILD_BUSY, [5] DIAG_LOW, [6] LOG_OVERFLOW, [7] OUT_CLIP,
+       [9:8] ACTIVE_CFG, [11:10] EST_CFG, [12] PAGE
    * - 0x00C
      - CARRIER
      - RW
@@ -324,6 +329,45 @@ reset values are those after a core reset. An APB reset changes no register.
      - initial
      - Half h of word w of store c, section 9
 
+Release 1.1 has the same map except for ID and STATUS. The entries of
+both releases are listed below, and they differ in ID[15:8] and STATUS[7]
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 16 12 42
+
+   * - Address
+     - Name
+     - Release
+     - Access
+     - Reset
+     - Fields that differ
+   * - 0x000
+     - ID
+     - 1.1
+     - RO
+     - 0x50440100 + K
+     - [15:8] = 0x01, 0x50440104 at K = 4
+   * - 0x000
+     - ID
+     - 1.2
+     - RO
+     - 0x50440200 + K
+     - [15:8] = 0x02, 0x50440204 at K = 4
+   * - 0x008
+     - STATUS
+     - 1.1
+     - RO, W1C on [6:5]
+     - 0x0
+     - [7] reads 0, and a write of 1 to it has no effect
+   * - 0x008
+     - STATUS
+     - 1.2
+     - RO, W1C on [7:5]
+     - 0x0
+     - [7] OUT_CLIP
+
 6.2 Control and Status
 ----------------------
 
@@ -336,10 +380,32 @@ In STATUS, INIT_DONE rises when the initialization after a core reset ends.
 CHANGE_BUSY is set from the core-side CARRIER write until the flip of the
 last held request. UPDATE_BUSY, SOLVE_BUSY and REBUILD_BUSY follow the
 estimator and the rebuild of a change or refresh. DIAG_LOW is set by a
-rejected solve and LOG_OVERFLOW by a lost log entry. Both stay set until a 1
-is written to them, and an event in the same cycle as the clearing write
-leaves the bit set. ACTIVE_CFG and PAGE change at the flip, and EST_CFG when
-the estimator moves.
+rejected solve, LOG_OVERFLOW by a lost log entry and OUT_CLIP by an output
+sample that the forward path clamps. All three stay set until a 1 is written
+to them, and an event in the same cycle as the clearing write leaves the bit
+set. ACTIVE_CFG and PAGE change at the flip, and EST_CFG when the estimator
+moves.
+
+OUT_CLIP is set by a beat whose branch sum, after the rounding shift of
+12 bits, lies outside -32768 to 32767 in either component, which is the case
+in which the output component is clamped to 0x8000 or 0x7FFF. In the 34-bit
+sum this means that bits 33 to 27 are not all equal (Pensford-DPD
+specification, section 13.2). The flag is set at the clk edge after a
+valid beat's sum is registered at S12 (``valid_pipe[7]`` = 1). This is the
+12th clk edge after the edge that sampled the input beat, and four cycles
+before the edge after which ``fwd_out_tvalid`` = 1 shows the clamped
+sample. A core reset clears the flag and an APB reset alone leaves it. In
+bypass the output is the input sample, which is never clamped, so BYPASS
+never sets the flag.
+
+A read of STATUS returns each flag as it is registered in the ``clk``
+domain in the cycle in which the core side takes the read, after the
+request has crossed from ``apb_pclk`` (section 5). A flag set after that
+cycle, while the reply crosses back, is seen by the next read. A clearing
+write acts at the clk edge that ends the cycle in which the core side takes
+it. A clip that sets OUT_CLIP at that same edge leaves it at 1, and one that
+set it at an earlier edge is cleared. DIAG_LOW and LOG_OVERFLOW are read and
+cleared with the same timing.
 
 6.3 Estimator Settings
 ----------------------
@@ -628,7 +694,7 @@ must accept either result.
    * - Log read while an entry is added
      - The head is popped and the new entry is appended, and LOG_COUNT
        counts both
-   * - STATUS clear while DIAG_LOW or LOG_OVERFLOW is set again
+   * - STATUS clear while DIAG_LOW, LOG_OVERFLOW or OUT_CLIP is set again
      - The bit stays set
    * - Access during a reset or in the first cycle after it
      - Section 11

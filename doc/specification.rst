@@ -35,6 +35,10 @@ K = 4 nearest, and K = 4 is planned. The trial synthesis confirms or corrects
 this value, and its count per unit is recorded with the runs. All modules
 work for K = 4, 5 and 6.
 
+Release 1.2 adds a flag for clamped output samples and a new revision in
+the ID register to the signed-off layout of release 1.1, as a metal-only
+change on its spare cells (section 13).
+
 2 Units
 =======
 
@@ -54,13 +58,13 @@ of ``dpd_apb`` and ``dpd_cdc``, which runs on ``apb_pclk``.
      - no
    * - dpd_branch (K)
      - Tap and envelope-delay select, table address, gain register, complex
-       multiply
+       multiply, unity gain of bypass in branch 0
      - no
    * - dpd_lut_ram (K)
      - Wrapper of one ``fakeram7_64x28``, read priority over the two writers
      - no
    * - dpd_branch_sum
-     - Sum over branches, rounding, saturation, bypass, transport and output
+     - Sum over branches, rounding, saturation, transport and output
        register
      - no
    * - dpd_fwd_path
@@ -142,17 +146,18 @@ beat, in order. The stages are listed below.
    * - S11, S12
      - Sum over branches
    * - S13
-     - Rounding, saturation and bypass select
-   * - S14, S15
+     - Rounding and saturation
+   * - S14 to S16
      - Transport towards the east edge
-   * - S16
+   * - S17
      - Output register
 
 The delay lines hold the last 8 samples and bins, advance once per input
 beat rather than once per cycle, and are cleared by the core reset. The page
 is sampled once per sample at S5, so all branches of one sample read the
-same page. With bypass set, the sample x(n) is carried to S13 and replaces the
-sum at the same latency.
+same page. With bypass set, branch 0 takes x(n) with a unity gain in place
+of its table gain and the other branches a gain of 0, so the sum is x(n) at
+the same latency and is never saturated.
 
 3.2 Arithmetic
 --------------
@@ -982,8 +987,9 @@ half (run r09), and the legalizer puts each group in the free sites nearest
 its point. All inputs are tied low through tie cells
 of the group. The gates and ties are dont_touch. The flops hang on ``clk``
 and are balanced by the clock tree, so that a change can use them without a
-new clock route. They stay off the scan chains. Their instance names begin
-with ``spare_``.
+new clock route. Their instance names begin with ``spare_``. Unused spare
+flops stay off the scan chains, and the flop that release 1.2 uses is
+stitched (section 13.7).
 
 11.6 Clock Tree
 ---------------
@@ -1124,3 +1130,109 @@ in flip-flops (15,261 cells against the estimate), and the registers that
 are kept equal from reset. K = 4 is therefore kept, and the planned size is
 corrected to about 78,000 placed cells, within the ceiling of 100,000 in the
 limits.
+
+13 Release 1.2 Change
+=====================
+
+13.1 Revision
+-------------
+
+Release 1.2 turns STATUS[7], which reads 0 in release 1.1, into the sticky
+flag OUT_CLIP, which records that the saturation of section 3.2 has clamped
+an output sample. ID[15:8] changes from 0x01 to 0x02, so ID reads
+0x50440200 + K (0x50440204 at K = 4) where release 1.1 read
+0x50440100 + K. The register view of both releases is given in the
+Pensford-DPD interface, section 6. The change is made on the spare cells of
+the 1.1 layout with metal alone, and the RTL, testbench and model of release
+1.1 are kept as they are, with the change applied to a copy of them as a
+patch.
+
+13.2 Detection
+--------------
+
+The S12 registers ``sum_re[33:0]`` and ``sum_im[33:0]`` hold the branch sum
+with the rounding constant 2^11 already added, and S13 takes bits 33 to 12
+of each as the rounded value of section 3.2. That value lies within -32768
+to 32767 exactly when bits 33 to 27 of the sum are all equal, and S13 clamps
+the component in every other case. A beat therefore sets the flag when
+
+.. math::
+
+   c(s) = \lnot\bigl(s_{33} = s_{32} = \dots = s_{27}\bigr), \qquad
+   \mathrm{set} = v_{12} \land \bigl(c(\mathrm{sum\_re}) \lor c(\mathrm{sum\_im})\bigr)
+
+where v_12 is ``valid_pipe[7]``, the valid bit of S12. The sum registers load
+in every cycle, and in the idle cycles between beats they hold sums of no
+beat, which v_12 keeps out. In bypass the sum is x(n) times a unity gain plus
+the rounding constant, which is always within range, so BYPASS never sets
+the flag.
+
+The flag is set at the clock edge after the sum is registered at S12, the
+edge that loads S13, which is four cycles before the beat leaves on
+``fwd_out`` at S17. The detection only adds loads to the S12 registers, and
+the forward path keeps its function and latency.
+
+13.3 Flag
+---------
+
+The flag is held in a spare scan flop, SDFHx1, which has no reset pin and
+only an inverted output. Its sticky behaviour and the synchronous core reset
+are formed by gates on its D input.
+
+.. math::
+
+   \mathrm{flag}^{+} = \lnot\mathrm{rst} \land \bigl(\mathrm{set} \lor (\mathrm{flag} \land \lnot\mathrm{clear})\bigr)
+
+Here rst is the core reset of the register file, and clear is a write to
+STATUS with bit 7 at 1 in the cycle in which the register file takes it. A
+set in the same cycle as a clear wins, as for DIAG_LOW and LOG_OVERFLOW. An
+APB reset does not reach the register file (section 9.2), so it leaves the
+flag. The read multiplexer puts the flag on bit 7 of the read data register
+for a STATUS read, and bits 9 and 8 of the ID value change from 0 and 1 to
+1 and 0. The change thus touches the next state of the flag and bits 9 to 7
+of the read data register (``reg_rdata[9:7]``) alone.
+
+13.4 Spare Cells
+----------------
+
+The change is built from the spare cells of section 11.5. They are 58
+groups on a grid of 21.42 x 16.92 um, each with two NAND2, two NOR2, two
+INV, a BUF, an AOI21, an OAI21, an XOR2, two SDFHx1 and its tie cells. An
+input of a spare gate that the change uses is lifted off its tie cell and
+wired to its new net, and the inputs left over stay tied. The change uses
+@@SPARES_USED@@, and the flag flop is @@FLAG_FLOP@@.
+
+13.5 Masks
+----------
+
+Only M2 to M5 and V1 to V4 may change. No cell is added, removed, moved or
+resized, so the base layers are the same, fill included, and M6 to M9 and V5
+to V8 keep every shape, the M6 clock trunk among them. The nets of the
+change are routed in a session of their own on the 1.1 DEF with every other
+net held, and spliced into that DEF, from which the GDS is streamed. The
+change reroutes @@NETS_REROUTED@@ nets, and the masks that differ from
+release 1.1 are @@LAYERS@@.
+
+13.6 Timing
+-----------
+
+Every path of the change starts and ends at a ``clk`` register and has a
+whole cycle. The long runs are those from the flag to the read data register
+for the STATUS read and from the register file's clearing write back to the
+flag, and each is a single register-to-register path of 1 ns. The flag
+flop hangs on the clock tree of release 1.1, which the change does not
+alter. The worst slack of the changed paths is @@WNS_ECO_PATHS@@.
+
+13.7 Scan
+---------
+
+The flag flop is stitched into a ``clk`` chain by metal, because every
+functional register but those of the reset synchronizers is on a chain
+(section 10), and a flop off the chains would leave the flag untested. It
+joins chain @@CHAIN@@, one of the six chains of 1,029 flops, so that chains
+0 to 14 still hold 1,029 or 1,030 flops each. The flop's scan input takes
+the chain and its scan enable joins the scan-enable tree. SDFHx1 has only an
+inverted output, so every stage inverts, and the joined chain, now of 1,030
+flops, delivers its input at ``scan_out`` where it delivered the complement
+in release 1.1. The chain table is given in the Pensford-DPD integration
+notes, section 10.
