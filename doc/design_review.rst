@@ -231,3 +231,76 @@ The findings are listed below with the test or run that covers each.
      - Shift-mode timing at FF with ``scan_en`` free in runs r09 and r10,
        and the shift-mode Liberty comparison, which covers the ``scan_en``
        arcs within 10 ps.
+
+3 Release 1.2 Change
+====================
+
+The release 1.2 change, the output clip flag on the spare cells of the 1.1
+layout, was reviewed the same way, and its findings are listed below with
+the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 13
+     - OUT_CLIP was first defined as set once the clipped beat has left on
+       ``fwd_out`` (S17), but a flop fed from the S12 sums is set five
+       cycles earlier, at S13. A clearing write that lands on the edge where
+       that definition sets the flag should lose to the set, but the flop
+       has held the flag since S13 and the write clears it, so the clip is
+       lost. Qualifying the sums with ``fwd_out_tvalid`` instead pairs each
+       sum with the valid bit of the beat five cycles ahead of it, and at
+       one beat per two cycles that odd offset samples the sums of idle
+       cycles. Carrying the bit to S17 takes five more flops.
+     - High
+     - The flag is set at the edge after the S12 register, qualified by the
+       valid bit of S12 (``valid_pipe[7]``), which is four cycles before the
+       beat leaves, and a set wins over a clear in that cycle. The RTL
+       patch, the model and the interface text state exactly this edge.
+     - Testbench run on the patched copy with a clipping beat and a
+       clearing write in the set cycle, one cycle before and one after, and
+       a workload that never clips and leaves the flag at 0. Equivalence of
+       the ECO netlist with the resynthesized patched RTL.
+   * - 14
+     - Nine of chains 0 to 14 hold 1,030 flops and six hold 1,029, so the
+       flag flop on the nearest chain can make 1,031 and break the balance
+       rule of the layout check. That check also follows chains through
+       spare flops, counts every scan flop as one that must be on a chain
+       and wants every spare input tied, so it fails on the ECO layout, and
+       it is run only on the 1.1 placement. An added flop also flips the
+       chain's output polarity.
+     - Medium
+     - The flag flop joins a nearby chain of 1,029 flops. The layout check
+       runs on the ECO layout with the ECO's list of used spares, and the
+       chain table and polarity of the integration notes and the scan
+       definition follow the new chain.
+     - Layout check of the ECO layout, and its failing case without the
+       list of used spares. Scan flush of all 16 chains on the ECO netlist.
+   * - 15
+     - An incremental route on the routed database moves neighbouring nets
+       and the M6 clock trunk, and lowering the top routing layer stops at
+       the guides of release 1.1, so the frozen M6 and the goal on rerouted
+       nets fail.
+     - Medium
+     - The change is routed in a scratch session from the 1.1 DEF with
+       every held net made special, and only its own nets are routed, on M2
+       to M5. They are spliced into a patched copy of the DEF, and the GDS
+       is streamed from it.
+     - Frozen check of the ECO's sign-off configuration (base layers, M6 to
+       M9) and its goals on cells and rerouted nets. Layer-by-layer
+       comparison of the ECO GDS with that of release 1.1.
+   * - 16
+     - The plan takes the ECO netlist as proved against the patched RTL,
+       but in release 1.1 that comparison left 1,830 of 47,150 compare
+       points to 20,000 random cycles, and it will do so again.
+     - Low
+     - Proof is required of the changed points alone, the next state of
+       the flag and ``reg_rdata[9:7]``, none of which may stand on the list
+       of unproved points. The other points keep the note of release 1.1.
+     - RTL check of the ECO's sign-off run and its list of unproved points.

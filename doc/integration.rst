@@ -13,7 +13,8 @@ samples on the east edge at the same height, and takes aligned feedback and
 APB on the west edge. The ports and registers are given in the Pensford-DPD
 interface document, and the floorplan and clock structure in the Pensford-DPD
 specification, section 11. Every figure below names the run that measured
-it. The runs are listed in the project's run table.
+it. The runs are listed in the project's run table. Sections 2 to 9 give
+release 1.1, and section 10 what release 1.2 changes.
 
 2 Views
 =======
@@ -274,7 +275,8 @@ parallel. Between instances, the earliest ``scan_out`` of one (194 ps
 after ``clk`` at its pin) and the latest ``scan_in`` hold of the next
 (115 ps) leave 79 ps at FF in the flat timing that the views are compared
 with (run r10), without the top's wire and skew. The spare flops and the two reset
-synchronizers are off the chains.
+synchronizers are off the chains, except the spare flop that release 1.2
+stitches (section 10).
 
 9 Feedback Alignment and FB_DELAY
 =================================
@@ -307,3 +309,67 @@ steps below.
 FB_DELAY is cleared by a core reset and must be written again after it.
 With the feedback beat-aligned, the same value holds whatever the phase of
 the reset.
+
+10 Release 1.2
+==============
+
+Release 1.2 adds the output clip flag OUT_CLIP in STATUS[7], and ID reads
+0x50440200 + K (Pensford-DPD interface, section 6.1), so software can tell
+the releases apart by ID[15:8]. It is a metal-only change of the 1.1 layout
+on its spare cells (Pensford-DPD specification, section 13). The outline,
+the pins, the supply straps and the clock tree are those of release 1.1.
+
+The views of release 1.2 are listed below with what the top does with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 48
+
+   * - View
+     - Top
+     - Content
+   * - GDS
+     - Replaces
+     - Full layout of release 1.2
+   * - Liberty, functional and shift
+     - Replaces
+     - Timing models at SS, TT and FF in both modes, as in section 2
+   * - Netlist
+     - Replaces
+     - Gate-level Verilog with the flag flop on its chain
+   * - SPEF
+     - Replaces
+     - Parasitics of the changed routing, one file for each corner
+   * - SDC
+     - Replaces
+     - Constraints of both modes
+   * - Changed-mask list
+     - Adds
+     - The masks that differ from release 1.1
+   * - LEF abstract
+     - Keeps
+     - The column of section 3, the pin table of section 4 and the straps
+       of section 5 hold unchanged
+
+The masks that differ from release 1.1 are @@LAYERS@@. All lie within M2 to
+M5 and V1 to V4, and the other masks of release 1.1 are reused as they are.
+
+The flop of OUT_CLIP joins one ``clk`` chain, whose entry changes as below.
+Chains 0 to 14 still hold 1,029 or 1,030 flops, so the table of section 8
+holds for release 1.2 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 31 31
+
+   * - Chain
+     - Clock
+     - Release 1.1
+     - Release 1.2
+   * - @@CHAIN_ROW@@
+     - ``clk``
+     - 1,029 flops, delivers the complement of its input
+     - 1,030 flops, delivers its input
+
+Scan patterns of release 1.1 must be generated again for this chain, because
+it is one flop longer and no longer inverts.
