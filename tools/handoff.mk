@@ -24,6 +24,8 @@ PROJECT_MODELS  := $(sort $(wildcard rtl/models/*.sv))
 HANDOFF_NETLIST := $(VIEWS)/$(TOP).v
 STITCH_REPORT   := $(PNR)/reports/scan_chains.txt
 SHIFT_SDC_FILES := $(SHIFT_SDC) $(filter-out $(FUNC_SDC),$(SDC_FILES))
+SCAN_TB         ?= tests/scan/scan_flush_tb.sv
+RESET_TB        ?= tests/reset/reset_tb.sv
 
 # The views follow the database through a content stamp, so that asking for
 # a view never starts the layout flow again
@@ -123,21 +125,21 @@ $(CHECKS)/scan/lengths.f: $(HANDOFF_NETLIST) $(STITCH_REPORT) scripts/scan_chain
 	    --plusargs $@ --table $(CHECKS)/scan/chains.txt
 
 $(CHECKS)/scan/passed: $(CHECKS)/scan/lengths.f $(CELL_MODELS) $(PROJECT_MODELS) \
-    $(HANDOFF_NETLIST) tests/scan/scan_flush_tb.sv
+    $(HANDOFF_NETLIST) $(SCAN_TB)
 	printf '%s\n' $(CELL_MODELS) $(PROJECT_MODELS) $(HANDOFF_NETLIST) \
-	    tests/scan/scan_flush_tb.sv > $(CHECKS)/scan/files.f
+	    $(SCAN_TB) > $(CHECKS)/scan/files.f
 	$(call simulate,$(CHECKS)/scan/files.f,scan_flush_tb,-f $(CHECKS)/scan/lengths.f -nospecify,$(CHECKS)/scan/sim.log)
 	grep -q '^scan flush finished' $(CHECKS)/scan/sim.log
 	@touch $@
 
 # Chain 5 loses its 500th flop, and the test must fail on that chain alone
 $(CHECKS)/scan_broken/failed: $(CHECKS)/scan/lengths.f $(CELL_MODELS) $(PROJECT_MODELS) \
-    $(HANDOFF_NETLIST) tests/scan/scan_flush_tb.sv scripts/break_chain.py
+    $(HANDOFF_NETLIST) $(SCAN_TB) scripts/break_chain.py
 	@mkdir -p $(@D)
 	python3 scripts/break_chain.py --netlist $(HANDOFF_NETLIST) --chain 5 --position 500 \
 	    --out $(CHECKS)/scan_broken/netlist.v
 	printf '%s\n' $(CELL_MODELS) $(PROJECT_MODELS) $(CHECKS)/scan_broken/netlist.v \
-	    tests/scan/scan_flush_tb.sv > $(CHECKS)/scan_broken/files.f
+	    $(SCAN_TB) > $(CHECKS)/scan_broken/files.f
 	! $(call simulate,$(CHECKS)/scan_broken/files.f,scan_flush_tb,-f $(CHECKS)/scan/lengths.f -nospecify,$(CHECKS)/scan_broken/sim.log)
 	grep -q 'chain 5: .* shifted bits wrong' $(CHECKS)/scan_broken/sim.log
 	test "$$(grep -c ' FAIL$$' $(CHECKS)/scan_broken/sim.log)" -eq 1
@@ -147,31 +149,31 @@ $(CHECKS)/scan_broken/failed: $(CHECKS)/scan/lengths.f $(CELL_MODELS) $(PROJECT_
 # Reset from an all-X start
 # ------------------------------------------------------------------------------
 
-$(CHECKS)/reset/passed: $(RTL_FILES) $(PROJECT_MODELS) tests/reset/reset_tb.sv
+$(CHECKS)/reset/passed: $(RTL_FILES) $(PROJECT_MODELS) $(RESET_TB)
 	@mkdir -p $(@D)
-	printf '%s\n' $(RTL_FILES) $(PROJECT_MODELS) tests/reset/reset_tb.sv > $(CHECKS)/reset/files.f
+	printf '%s\n' $(RTL_FILES) $(PROJECT_MODELS) $(RESET_TB) > $(CHECKS)/reset/files.f
 	$(call simulate,$(CHECKS)/reset/files.f,reset_tb,--timescale 1ps/1ps,$(CHECKS)/reset/sim.log)
 	grep -q '^reset check: .* 0 faults' $(CHECKS)/reset/sim.log
 	@touch $@
 
 $(CHECKS)/reset_netlist/passed: $(CELL_MODELS) $(PROJECT_MODELS) $(HANDOFF_NETLIST) \
-    tests/reset/reset_tb.sv
+    $(RESET_TB)
 	@mkdir -p $(@D)
 	printf '%s\n' $(CELL_MODELS) $(PROJECT_MODELS) $(HANDOFF_NETLIST) \
-	    tests/reset/reset_tb.sv > $(CHECKS)/reset_netlist/files.f
+	    $(RESET_TB) > $(CHECKS)/reset_netlist/files.f
 	$(call simulate,$(CHECKS)/reset_netlist/files.f,reset_tb,-nospecify +no_scan_out,$(CHECKS)/reset_netlist/sim.log)
 	grep -q '^reset check: .* 0 faults' $(CHECKS)/reset_netlist/sim.log
 	@touch $@
 
 # A copy of the RTL whose output register keeps fwd_out_tvalid through reset
-$(CHECKS)/reset_broken/failed: $(RTL_FILES) $(PROJECT_MODELS) tests/reset/reset_tb.sv
+$(CHECKS)/reset_broken/failed: $(RTL_FILES) $(PROJECT_MODELS) $(RESET_TB)
 	@rm -rf $(CHECKS)/reset_broken && mkdir -p $(CHECKS)/reset_broken/rtl
 	cp $(RTL_FILES) $(CHECKS)/reset_broken/rtl/
 	sed -i '0,/fwd_out_tvalid <= 1.b0;/{/fwd_out_tvalid <= 1.b0;/d}' \
 	    $(CHECKS)/reset_broken/rtl/dpd_branch_sum.sv
 	! cmp -s rtl/dpd_branch_sum.sv $(CHECKS)/reset_broken/rtl/dpd_branch_sum.sv
 	printf '%s\n' $(addprefix $(CHECKS)/reset_broken/rtl/,$(notdir $(RTL_FILES))) \
-	    $(PROJECT_MODELS) tests/reset/reset_tb.sv > $(CHECKS)/reset_broken/files.f
+	    $(PROJECT_MODELS) $(RESET_TB) > $(CHECKS)/reset_broken/files.f
 	! $(call simulate,$(CHECKS)/reset_broken/files.f,reset_tb,--timescale 1ps/1ps,$(CHECKS)/reset_broken/sim.log)
 	grep -q 'fwd_out_tvalid is X or Z' $(CHECKS)/reset_broken/sim.log
 	@touch $@
