@@ -8,7 +8,7 @@ ECO1_PNR      := $(ECO1)/pnr
 ECO1_REPORTS  := $(ECO1_PNR)/reports
 ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO1_ORIGINAL := $(RTL_FILES) $(wildcard rtl/models/*.sv) $(wildcard tb/*) \
-                 $(wildcard model/*.py) design.json
+                 $(wildcard model/*.py) $(wildcard tests/*/*.sv) design.json
 ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_START    := $(PNR)/6_final.odb
 ECO1_CHAIN    := 12
@@ -32,7 +32,7 @@ eco1-src: $(ECO1_SRC)/design.json
 
 $(ECO1_SRC)/design.json: $(ECO1_PATCHES) $(ECO1_ORIGINAL) eco/design_paths.py
 	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model $(ECO1_SRC)/
+	cp -r rtl tb model tests $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do \
 	    patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
@@ -51,11 +51,11 @@ eco1-bench: $(ECO1_SRC)/design.json
 
 STAMP_eco1_edit   := $(ECO1_START) $(PNR)/reports/scan_chains.txt eco/eco1_edit.tcl
 STAMP_eco1_route  := $(ECO1_PNR)/edit.def flow/config.tcl eco/eco1_route.tcl
-STAMP_eco1_finish := $(ECO1_PNR)/6_final.def $(LATE_FILES) eco/eco1_finish.tcl
+STAMP_eco1_finish := $(ECO1_PNR)/edit.odb $(ECO1_PNR)/spliced.def $(LATE_FILES) eco/eco1_finish.tcl
 
 $(STAMPS)/eco1_edit.sum: $(ECO1_START)
 $(STAMPS)/eco1_route.sum: $(ECO1_PNR)/edit.def
-$(STAMPS)/eco1_finish.sum: $(ECO1_PNR)/6_final.def
+$(STAMPS)/eco1_finish.sum: $(ECO1_PNR)/spliced.def
 
 eco1-layout: $(ECO1_PNR)/6_final.odb
 
@@ -75,18 +75,21 @@ $(ECO1_PNR)/scratch.def: $(STAMPS)/eco1_route.sum
 	ECO_ROUTE_DRC=$(ECO1_REPORTS)/route_drc.rpt ECO_ROUTED_DEF=$@ \
 	    $(call route_step,eco/eco1_route.tcl,$(ECO1_PNR)/logs/eco1_route.log)
 
-$(ECO1_PNR)/6_final.def: $(ECO1_PNR)/scratch.def eco/eco1_splice.py
+$(ECO1_PNR)/spliced.def: $(ECO1_PNR)/scratch.def eco/eco1_splice.py
 	python3 eco/eco1_splice.py --edited $(ECO1_PNR)/edit.def --routed $< \
-	    --nets $(ECO1_REPORTS)/eco_nets.txt --out $@
+	    --nets $(ECO1_REPORTS)/eco_nets.txt --out $@ --routes $(ECO1_PNR)/eco_routes.def
 
-# The sub-make below takes this database as made, so the reports that follow
-# it by date alone are removed with each new one
+# The database takes the scratch route's wiring of the ECO's nets, and its
+# DEF must equal the splice line for line. The sub-make below takes this
+# database as made, so the reports that follow it by date alone are removed
+# with each new one.
 $(ECO1_PNR)/6_final.odb: $(STAMPS)/eco1_finish.sum
 	rm -f $(ECO1_REPORTS)/clock_6_final_* $(ECO1_REPORTS)/slack_6_final_*
-	PNR_DIR=$(ECO1_PNR) ECO_FINAL_DEF=$(ECO1_PNR)/6_final.def \
+	PNR_DIR=$(ECO1_PNR) ECO_EDIT_DB=$(ECO1_PNR)/edit.odb ECO_ROUTES=$(ECO1_PNR)/eco_routes.def \
 	    $(call route_step,eco/eco1_finish.tcl,$(ECO1_PNR)/logs/eco1_finish.log)
+	cmp $(ECO1_PNR)/6_final.def $(ECO1_PNR)/spliced.def
 
-$(ECO1_PNR)/6_final.v $(ECO1_PNR)/6_final.spef: $(ECO1_PNR)/6_final.odb
+$(ECO1_PNR)/6_final.def $(ECO1_PNR)/6_final.v $(ECO1_PNR)/6_final.spef: $(ECO1_PNR)/6_final.odb
 
 # ------------------------------------------------------------------------------
 # Resynthesis of the patched RTL
@@ -106,6 +109,7 @@ $(ECO1)/synth/$(TOP).v: $(ECO1_SRC)/design.json $(SDC_FILES) tools/synth.tcl
 # The flow's own rules run on the ECO's build folder, with its database taken
 # as made, so that nothing of the 1.1 flow is redone there
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" \
+            RESET_TB=$(ECO1_SRC)/tests/reset/reset_tb.sv SCAN_TB=$(ECO1_SRC)/tests/scan/scan_flush_tb.sv \
             $(foreach file,odb def v spef,-o $(ECO1_PNR)/6_final.$(file))
 
 eco1-views: $(ECO1_PNR)/6_final.odb $(ECO1_RTL)

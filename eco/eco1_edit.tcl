@@ -81,9 +81,11 @@ set below_re   [find_net _033096_]
 set above_im   [find_net net2031]
 set below_im   [find_net _033111_]
 
-# S12 valid, and the core reset of the flop's neighbourhood
-set valid_n    [pin_net {u_fwd.u_sum.valid_pipe\[7\]$_SDFF_PP0_} QN]
-set reset      [find_net net3232]
+# S12 valid, and the core reset (asserted high) near the flag and near the
+# register file
+set valid_n         [pin_net {u_fwd.u_sum.valid_pipe\[7\]$_SDFF_PP0_} QN]
+set reset_flag      [find_net net3092]
+set reset_registers [find_net net3121]
 
 # Register access decode, each a product of the state, address, direction,
 # init_done and reset flops:
@@ -166,7 +168,7 @@ wire_pin spare_10_gate1_3 A2 $clip
 wire_pin spare_10_gate1_3 B  $flag_kept
 wire_pin spare_10_gate1_3 Y  $flag_next_n
 
-wire_pin spare_11_gate0_3 A $reset
+wire_pin spare_11_gate0_3 A $reset_flag
 wire_pin spare_11_gate0_3 B $flag_next_n
 wire_pin spare_11_gate0_3 Y $flag_d
 
@@ -205,7 +207,7 @@ wire_pin spare_27_gate0_3 B $id_part_2_n
 wire_pin spare_27_gate0_3 Y $id_left
 
 wire_pin spare_20_gate0_2 A $init_pending
-wire_pin spare_20_gate0_2 B $reset
+wire_pin spare_20_gate0_2 B $reset_registers
 wire_pin spare_20_gate0_2 Y $id_right
 
 # ------------------------------------------------------------------------------

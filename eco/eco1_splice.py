@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--routes", required=True, help="the ECO nets' text alone")
     args = parser.parse_args()
 
     with open(args.nets) as handle:
@@ -100,6 +101,9 @@ def main():
         for name in order:
             handle.writelines(blocks[name])
         handle.writelines(tail)
+    with open(args.routes, "w") as handle:
+        for name in eco_nets:
+            handle.writelines(blocks[name])
     print(f"spliced {spliced} of {len(eco_nets)} ECO nets")
     return 0
 

@@ -5,10 +5,14 @@ include = "signoff/pensford_dpd_eco1.limits.toml"
 name    = "pensford_dpd_eco1"
 design  = "build/eco1/src/design.json"
 
+# -D layout=build/pnr puts the 1.1 layout against the patched RTL
+[vars]
+layout = "build/eco1/pnr"
+
 [files]
 synth = "build/eco1/synth/pensford_dpd.v"
-def   = "build/eco1/pnr/6_final.def"
-gds   = "build/eco1/pnr/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------
 # Frozen layout of release 1.1
