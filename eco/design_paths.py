@@ -21,8 +21,10 @@ prefix = args.prefix.rstrip("/") + "/"
 copied = ("rtl/", "tb/", "model/")
 
 
+# A folder named alone ("tb" on the include path) moves with its files,
+# because an include path is searched before the including file's folder.
 def moved(path):
-    return prefix + path if path.startswith(copied) else path
+    return prefix + path if (path + "/").startswith(copied) else path
 
 
 design["files"] = [moved(path) for path in design["files"]]
