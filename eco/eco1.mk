@@ -24,3 +24,14 @@ $(ECO1_SRC)/design.json: $(ECO1_PATCHES) $(ECO1_ORIGINAL) eco/design_paths.py
 	done
 	python3 eco/design_paths.py --design design.json --prefix $(ECO1_SRC) \
 	    --out $@
+
+# ------------------------------------------------------------------------------
+# Reference model of the patched copy
+# ------------------------------------------------------------------------------
+
+.PHONY: eco1-model
+
+# The model's tests read tests/cases beside their folder, as in the tree
+eco1-model: $(ECO1_SRC)/design.json
+	ln -sfn $(CURDIR)/tests $(ECO1_SRC)/tests
+	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
