@@ -2,7 +2,7 @@
 # ==============================================================================
 # check_layout.py : placed layout against floorplan and scan targets
 # ==============================================================================
-"""Hold a placed DEF and the layout settings to the floorplan and scan rules.
+"""Hold a placed or routed DEF and the layout settings to the floorplan and scan rules.
 
 Exit 0 only when every check passes; a missing or unreadable input fails.
 """
@@ -22,6 +22,7 @@ EAST_PINS = ("fwd_out_", "scan_out")
 CHAIN_COUNT = 16
 APB_CHAIN = 15
 SPARE_PREFIX = "spare_"
+FILL_MASTERS = ("FILLER", "DECAP")
 TAP_REACH_UM = 30.0
 MAX_SLVT_SHARE = 0.28
 
@@ -117,9 +118,11 @@ def take_statement(design, section, words):
                 status = word
         design["components"][name] = {"master": master, "at": location, "orient": orient, "status": status}
     elif section == "PINS":
-        pin = {"layers": [], "at": None, "special": "SPECIAL" in words, "shape": None}
+        pin = {"layers": [], "at": None, "special": "SPECIAL" in words, "shape": None, "direction": None}
         for index, word in enumerate(words):
-            if word == "LAYER":
+            if word == "DIRECTION":
+                pin["direction"] = words[index + 1]
+            elif word == "LAYER":
                 pin["layers"].append(words[index + 1])
                 if pin["shape"] is None and words[index + 2] == "(":
                     pin["shape"] = (int(words[index + 3]), int(words[index + 4]),
@@ -186,8 +189,11 @@ def check_outline(checks, design, masters, settings):
                   "core is the frozen one, one margin inside the die",
                   f"{(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um, "
                   f"{len({row[1] for row in rows})} rows")
+    # Fill and decap cells of a routed DEF stay out, so that it reads as placed
     placed = 0.0
     for component in design["components"].values():
+        if component["master"].startswith(FILL_MASTERS):
+            continue
         size = masters[component["master"]]["size"]
         placed += size[0] * size[1]
     utilization = placed / core_area
@@ -370,7 +376,7 @@ def clock_root(net_of_pin, nets, design, masters, pin_name):
     return None
 
 
-def check_scan(checks, design, masters, settings):
+def check_scan(checks, design, masters, settings, used_spares=()):
     nets = design["nets"]
     net_of_pin = {}
     for net, connections in nets.items():
@@ -379,7 +385,9 @@ def check_scan(checks, design, masters, settings):
             if inst == "PIN":
                 net_of_pin[unescape(pin)] = net
     scan_flops = {name for name, part in design["components"].items()
-                  if part["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
+                  if part["master"].startswith("SDFH") and (not name.startswith(SPARE_PREFIX) or name in used_spares)}
+    spare_flops = {name for name, part in design["components"].items()
+                   if part["master"].startswith("SDFH") and name.startswith(SPARE_PREFIX)} - scan_flops
     plain_flops = [name for name, part in design["components"].items()
                    if part["master"].startswith(("DFF", "DHL", "DLL"))]
     checks.expect(all(design["components"][name]["master"].startswith("DFFASRHQN") for name in plain_flops)
@@ -388,10 +396,11 @@ def check_scan(checks, design, masters, settings):
 
     first_stage = settings["sync_first_stage"].strip("{}").replace("*", "")
     chains = {}
+    lengths = {}
     broken = []
     visited = set()
     def next_stage(net, chain):
-        """The scan flop or port that a net feeds, through buffers and inverters."""
+        """The scan flop, spare flop or port that a net feeds, through buffers and inverters."""
         frontier = [net]
         for _ in range(8):
             following = []
@@ -399,7 +408,7 @@ def check_scan(checks, design, masters, settings):
                 for inst, pin in nets.get(current, []):
                     if inst == "PIN" and unescape(pin) == f"scan_out[{chain}]":
                         return "port"
-                    if inst in scan_flops and pin == "SI":
+                    if (inst in scan_flops or inst in spare_flops) and pin == "SI":
                         return inst
                     master = design["components"].get(inst, {}).get("master", "")
                     if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINVDC")):
@@ -407,9 +416,12 @@ def check_scan(checks, design, masters, settings):
             frontier = [item for item in following if item is not None]
         return None
 
+    # The trace walks on through a spare flop, so that an unlisted one shows
+    # as a chain fault of its own and not as a cut chain
     for chain in range(CHAIN_COUNT):
         net = net_of_pin.get(f"scan_in[{chain}]")
         members = []
+        unlisted = []
         reached_port = False
         while net is not None:
             stage = next_stage(net, chain)
@@ -419,13 +431,20 @@ def check_scan(checks, design, masters, settings):
             if stage is None or stage in visited:
                 break
             visited.add(stage)
-            members.append(stage)
+            if stage in spare_flops:
+                unlisted.append(unescape(stage))
+            else:
+                members.append(stage)
             net = net_of_pin.get((stage, "QN"))
         if not reached_port:
-            broken.append(chain)
+            broken.append(str(chain))
+        elif unlisted:
+            broken.append(f"{chain} of {len(members) + len(unlisted)} flops through unlisted spare "
+                          + " ".join(unlisted))
         chains[chain] = members
+        lengths[chain] = len(members) + len(unlisted)
     checks.expect(not broken, "sixteen chains from scan_in to scan_out",
-                  "broken " + " ".join(map(str, broken)) if broken else "")
+                  "broken " + ", ".join(broken) if broken else "")
 
     stitched = sum(len(members) for members in chains.values())
     checks.expect(stitched == len(scan_flops), "every scan flop on a chain",
@@ -440,9 +459,9 @@ def check_scan(checks, design, masters, settings):
                 break
     checks.expect(clocks_ok, "chain 15 holds the apb_pclk flops, chains 0 to 14 the clk flops")
 
-    lengths = [len(chains[chain]) for chain in range(CHAIN_COUNT) if chain != APB_CHAIN]
-    checks.expect(lengths and max(lengths) - min(lengths) <= 1, "core chains balanced",
-                  f"{min(lengths, default=0)} to {max(lengths, default=0)}")
+    core_lengths = [lengths[chain] for chain in range(CHAIN_COUNT) if chain != APB_CHAIN]
+    checks.expect(core_lengths and max(core_lengths) - min(core_lengths) <= 1, "core chains balanced",
+                  f"{min(core_lengths, default=0)} to {max(core_lengths, default=0)}")
 
     bad_ends = [chain for chain, members in chains.items()
                 if members and first_stage in unescape(members[-1])]
@@ -454,11 +473,11 @@ def check_scan(checks, design, masters, settings):
     checks.expect(0 < fanout <= 64, "scan_en buffered into a tree", f"port drives {fanout} pins")
 
 
-def check_spares(checks, design, masters, core):
+def check_spares(checks, design, masters, core, used_spares=None):
     dbu = design["dbu"]
     spares = {name: part for name, part in design["components"].items() if name.startswith(SPARE_PREFIX)}
     cells = sum(1 for name, part in design["components"].items()
-                if masters[part["master"]]["class"] == "CORE" and not part["master"].startswith(("TAPCELL", "FILLER")))
+                if masters[part["master"]]["class"] == "CORE" and not part["master"].startswith(("TAPCELL",) + FILL_MASTERS))
     share = len(spares) / max(cells, 1)
     checks.expect(0.008 <= share <= 0.015, "spare cells about 1 % of the cells",
                   f"{len(spares)} of {cells}, {100 * share:.2f} %")
@@ -471,13 +490,59 @@ def check_spares(checks, design, masters, core):
     tie_nets = {net for net, connections in design["nets"].items()
                 if any(inst.startswith(SPARE_PREFIX) and design["components"][inst]["master"].startswith("TIELO")
                        for inst, _ in connections if inst in design["components"])}
+    # An unlisted spare must be untouched, its output included
     loose = []
     for net, connections in design["nets"].items():
         for inst, pin in connections:
-            if inst in spares and not spares[inst]["master"].startswith("TIE") and pin not in ("Y", "QN", "CLK") \
-                    and net not in tie_nets:
+            if inst not in spares or inst in (used_spares or ()) or spares[inst]["master"].startswith("TIE"):
+                continue
+            if pin in ("Y", "QN"):
+                if len(connections) > 1:
+                    loose.append(f"{inst}/{pin} in use")
+            elif pin != "CLK" and net not in tie_nets:
                 loose.append(f"{inst}/{pin}")
     checks.expect(not loose, "spare inputs tied low", " ".join(loose[:4]))
+
+    if used_spares is not None:
+        check_used_spares(checks, design, masters, spares, used_spares)
+
+
+def check_used_spares(checks, design, masters, spares, used_spares):
+    unknown = sorted(name for name in used_spares if name not in spares)
+    checks.expect(used_spares and not unknown, "used spare list names spare cells of the layout",
+                  f"{len(used_spares)} listed" + (", unknown " + " ".join(unknown[:4]) if unknown else ""))
+
+    # A spare input left on its tie net still counts as driven, because a
+    # constant input can be part of the change (an inverter as a tie-high)
+    net_of_pin = {}
+    drivers = defaultdict(int)
+    loads = defaultdict(int)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of_pin[(inst, pin)] = net
+            if inst == "PIN":
+                direction = design["pins"].get(pin, {}).get("direction")
+                if direction == "INPUT":
+                    drivers[net] += 1
+                else:
+                    loads[net] += 1
+            elif masters[design["components"][inst]["master"]]["pins"].get(pin) == "OUTPUT":
+                drivers[net] += 1
+            else:
+                loads[net] += 1
+    faults = []
+    for name in sorted(name for name in used_spares if name in spares):
+        pins = masters[spares[name]["master"]]["pins"]
+        for pin, direction in sorted(pins.items()):
+            net = net_of_pin.get((name, pin))
+            if direction == "INPUT" and net is None:
+                faults.append(f"{name}/{pin} unconnected")
+            elif direction == "INPUT" and drivers[net] == 0:
+                faults.append(f"{name}/{pin} on undriven net {unescape(net)}")
+            elif direction == "OUTPUT" and (net is None or loads[net] == 0):
+                faults.append(f"{name}/{pin} drives nothing")
+    checks.expect(not faults, "used spares driven and driving a load",
+                  ", ".join(faults[:6]) + (f" and {len(faults) - 6} more" if len(faults) > 6 else ""))
 
 
 def check_unread(checks, design, masters):
@@ -526,9 +591,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    parser.add_argument("--used-spares", help="spare cells that a metal change has put to use, one a line")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_file, arguments.config):
+    for path in (arguments.def_file, arguments.config) + ((arguments.used_spares,) if arguments.used_spares else ()):
         if not os.path.isfile(path):
             print(f"FAIL  input missing: {path}")
             return 1
@@ -539,6 +605,10 @@ def main():
         return 1
 
     settings = read_settings(arguments.config)
+    used_spares = None
+    if arguments.used_spares:
+        with open(arguments.used_spares) as handle:
+            used_spares = {line.split("#", 1)[0].strip() for line in handle} - {""}
     masters = read_lef(lef_files)
     design = read_def(arguments.def_file)
     missing = sorted({part["master"] for part in design["components"].values()} - set(masters))
@@ -551,9 +621,9 @@ def main():
     check_macros(checks, design, masters, settings, core)
     check_pins(checks, design, settings)
     check_taps(checks, design, masters, settings)
-    check_scan(checks, design, masters, settings)
+    check_scan(checks, design, masters, settings, used_spares or set())
     check_unread(checks, design, masters)
-    check_spares(checks, design, masters, core)
+    check_spares(checks, design, masters, core, used_spares)
     check_vt(checks, design)
     check_layers(checks, design, settings)
 
