@@ -62,8 +62,7 @@ def main():
         print(line)
     if len(difference) > SHOWN_DIFFERENCES:
         print(f"... {len(difference) - SHOWN_DIFFERENCES} more lines of difference")
-    print(f"FAIL  abstracts differ outside comment lines, {removed} lines only in the first "
-          f"and {added} only in the second")
+    print(f"FAIL  abstracts differ outside comment lines (-{removed} +{added})")
     return 1
 
 
