@@ -24,6 +24,9 @@ ECO1_LAYER_FILES  ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 ECO1_METAL_LAYERS ?= M2 M3 M4 M5 V1 V2 V3 V4
 ECO1_CHECKS       := $(ECO1)/checks
 
+# The 1.1 files are read but are no prerequisites, so that a check never
+# starts the 1.1 flow again. The scripts fail where one is missing.
+
 # $(call compare_gds,BEFORE,AFTER,REPORT,LOG)
 compare_gds = $(GDS_PYTHON) scripts/compare_gds_layers.py --before $(1) --after $(2) \
               $(addprefix --layers ,$(ECO1_LAYER_FILES)) --allow $(ECO1_METAL_LAYERS) \
@@ -56,7 +59,7 @@ eco1-check-fails: $(ECO1_CHECKS)/layout_broken/failed
 
 # Only M2 to M5 and V1 to V4 may change. changed_layers.txt goes with the
 # mask order.
-$(ECO1_CHECKS)/gds_layers/passed: $(ECO1_GDS_BEFORE) $(ECO1_GDS) scripts/compare_gds_layers.py
+$(ECO1_CHECKS)/gds_layers/passed: $(ECO1_GDS) scripts/compare_gds_layers.py
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(call compare_gds,$(ECO1_GDS_BEFORE),$(ECO1_GDS),$(@D)/changed_layers.txt,$(@D)/compare.log); \
 	    status=$$?; cat $(@D)/compare.log; exit $$status
@@ -65,7 +68,7 @@ $(ECO1_CHECKS)/gds_layers/passed: $(ECO1_GDS_BEFORE) $(ECO1_GDS) scripts/compare
 # A box of 0.1 x 0.5 um near the south edge, clear of the wiring, on M6
 # (60/0) must fail on that layer alone. The same box on M3 (30/0) must pass
 # and be listed, so the failure comes from the layer and not from the copy.
-$(ECO1_CHECKS)/gds_layers_broken/failed: $(ECO1_GDS_BEFORE) scripts/compare_gds_layers.py
+$(ECO1_CHECKS)/gds_layers_broken/failed: scripts/compare_gds_layers.py
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(call gds_with_box,$(ECO1_GDS_BEFORE),$(@D)/m6_box.gds,60,0)
 	! $(call compare_gds,$(ECO1_GDS_BEFORE),$(@D)/m6_box.gds,$(@D)/m6_changed.txt,$(@D)/m6.log)
@@ -85,14 +88,14 @@ $(ECO1_CHECKS)/gds_layers_broken/failed: $(ECO1_GDS_BEFORE) scripts/compare_gds_
 # ------------------------------------------------------------------------------
 
 # The top keeps the 1.1 abstract
-$(ECO1_CHECKS)/lef/passed: $(ECO1_LEF_BEFORE) $(ECO1_LEF) scripts/compare_lef.py
+$(ECO1_CHECKS)/lef/passed: $(ECO1_LEF) scripts/compare_lef.py
 	@rm -rf $(@D) && mkdir -p $(@D)
 	python3 scripts/compare_lef.py --before $(ECO1_LEF_BEFORE) --after $(ECO1_LEF) > $(@D)/compare.log; \
 	    status=$$?; cat $(@D)/compare.log; exit $$status
 	@touch $@
 
 # fwd_out_tdata[5] moved north by 0.48 um must fail on that one line
-$(ECO1_CHECKS)/lef_broken/failed: $(ECO1_LEF_BEFORE) scripts/compare_lef.py
+$(ECO1_CHECKS)/lef_broken/failed: scripts/compare_lef.py
 	@rm -rf $(@D) && mkdir -p $(@D)
 	awk -v CONVFMT=%.4f '$$1 == "PIN" { inside = ($$2 == "fwd_out_tdata[5]") } \
 	    inside && $$1 == "RECT" { $$3 += 0.48; $$5 += 0.48; moved++ } \
