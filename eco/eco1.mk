@@ -13,16 +13,19 @@ ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_START    := $(PNR)/6_final.odb
 ECO1_CHAIN    := 12
 
+include eco/checks.mk
+
 .PHONY: eco1 eco1-all eco1-ci eco1-src eco1-synth eco1-layout eco1-views eco1-timing \
         eco1-equivalence eco1-bench
 
 eco1: eco1-synth eco1-layout eco1-views eco1-timing eco1-equivalence
 
 # Everything that the sign-off of the ECO reads, and the project's own checks
-eco1-all: eco1
+eco1-all: eco1 eco1-model eco1-mutants eco1-mutants-fails eco1-gds-layers eco1-gds-layers-fails \
+          eco1-lef-same eco1-lef-same-fails eco1-check eco1-check-fails
 
 # The patched model and testbench, for continuous integration
-eco1-ci: eco1-bench
+eco1-ci: eco1-model eco1-bench
 
 # ------------------------------------------------------------------------------
 # Patched copy of the RTL, testbench and model
