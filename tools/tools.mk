@@ -41,6 +41,11 @@ route_step = $(ROUTER) -threads $(THREADS) -no_splash -no_init -exit $(1) > $(2)
 draw = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash \
        -no_init -exit $(1) > $(2) 2>&1
 
+# Selection and highlight need the viewer's window, which stays off screen
+# $(call draw_selected,SCRIPT,LOG)
+draw_selected = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(THREADS) -no_splash \
+                -no_init -exit $(1) > $(2) 2>&1
+
 # The viewer drops cells under about a pixel, so the picture is drawn large
 # and then scaled down to a small file
 # $(call shrink,FULL_PNG,SMALL_PNG)
