@@ -16,9 +16,9 @@ ECO1_CHAIN    := 12
 include eco/checks.mk
 
 .PHONY: eco1 eco1-all eco1-ci eco1-src eco1-synth eco1-layout eco1-views eco1-timing \
-        eco1-equivalence eco1-bench
+        eco1-equivalence eco1-bench eco1-picture
 
-eco1: eco1-synth eco1-layout eco1-views eco1-timing eco1-equivalence
+eco1: eco1-synth eco1-layout eco1-views eco1-timing eco1-equivalence eco1-picture
 
 # Everything that the sign-off of the ECO reads, and the project's own checks
 eco1-all: eco1 eco1-model eco1-mutants eco1-mutants-fails eco1-gds-layers eco1-gds-layers-fails \
@@ -117,6 +117,15 @@ ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" \
 
 eco1-views: $(ECO1_PNR)/6_final.odb $(ECO1_RTL)
 	$(ECO1_MAKE) gds views handoff-checks array-check array-check-fails routed-picture
+
+eco1-picture: $(ECO1)/$(TOP)_eco1.png
+
+$(ECO1)/$(TOP)_eco1.png: export PICTURE_DEF := $(ECO1_PNR)/6_final.def
+$(ECO1)/$(TOP)_eco1.png: export PICTURE_NETS := $(ECO1_REPORTS)/eco_nets.txt
+$(ECO1)/$(TOP)_eco1.png: export PICTURE_PNG := $(ECO1_REPORTS)/eco1_full.png
+$(ECO1)/$(TOP)_eco1.png: $(ECO1_PNR)/6_final.odb eco/eco1_picture.tcl
+	PNR_DIR=$(ECO1_PNR) $(call draw_selected,eco/eco1_picture.tcl,$(ECO1_PNR)/logs/eco1_picture.log)
+	$(call shrink,$(ECO1_REPORTS)/eco1_full.png,$@)
 
 eco1-timing: $(ECO1_PNR)/6_final.odb $(ECO1_REPORTS)/eco_paths.txt
 	$(ECO1_MAKE) clocks slack
