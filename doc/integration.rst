@@ -366,7 +366,7 @@ holds for release 1.2 as well.
      - Clock
      - Release 1.1
      - Release 1.2
-   * - @@CHAIN_ROW@@
+   * - 12
      - ``clk``
      - 1,029 flops, delivers the complement of its input
      - 1,030 flops, delivers its input

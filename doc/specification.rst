@@ -1199,8 +1199,28 @@ The change is built from the spare cells of section 11.5. They are 58
 groups on a grid of 21.42 x 16.92 um, each with two NAND2, two NOR2, two
 INV, a BUF, an AOI21, an OAI21, an XOR2, two SDFHx1 and its tie cells. An
 input of a spare gate that the change uses is lifted off its tie cell and
-wired to its new net, and the inputs left over stay tied. The change uses
-@@SPARES_USED@@, and the flag flop is @@FLAG_FLOP@@.
+wired to its new net, and the inputs left over stay tied. The flag flop is
+``spare_10_flop0``, at (54.86, 27.00) um beside the S12 registers of the
+real component. The cells used in run r12 are listed below by group. No
+spare BUF or INV was needed for hold or slew.
+
+.. table::
+
+   =====  ===================  ====================================================
+   Group  Place (um)           Cells and use
+   =====  ===================  ====================================================
+   10     54.5, 26.4           SDFHx1 flag, NOR2 real clamp, NAND2 either clamp,
+                               NOR2 flag kept, AOI21 set or kept
+   11     75.9, 26.3           NOR2 imaginary clamp, INV valid, NOR2 reset on D
+   20     118.8, 43.4          NOR2 init_done and no reset, INV and AOI21 bit 8,
+                               INV and OAI21 bit 7
+   26     75.9, 60.4           NOR2 clearing write
+   27     118.8, 60.4          NOR2 address bits 1 and 0, two NAND2 and a NOR2 of
+                               the ID decode, AOI21 and INV bit 9, INV STATUS read
+   =====  ===================  ====================================================
+
+In all, 21 cells: eight NOR2, three NAND2, five INV, three AOI21, one OAI21
+and one SDFHx1, of the 580 spare gates and 116 spare flops.
 
 13.5 Masks
 ----------
@@ -1210,8 +1230,11 @@ resized, so the base layers are the same, fill included, and M6 to M9 and V5
 to V8 keep every shape, the M6 clock trunk among them. The nets of the
 change are routed in a session of their own on the 1.1 DEF with every other
 net held, and spliced into that DEF, from which the GDS is streamed. The
-change reroutes @@NETS_REROUTED@@ nets, and the masks that differ from
-release 1.1 are @@LAYERS@@.
+change reroutes 52 nets (run r12): 21 new nets, 21 nets of release 1.1
+that gain or lose a pin, and ten tie nets of the spare groups that lose
+inputs. A net of release 1.1 is taken only where its wiring lies on M2 to M5,
+so that rerouting it leaves M6 and above as they are. The masks that differ
+from release 1.1 are @@LAYERS@@.
 
 13.6 Timing
 -----------
@@ -1221,7 +1244,9 @@ whole cycle. The long runs are those from the flag to the read data register
 for the STATUS read and from the register file's clearing write back to the
 flag, and each is a single register-to-register path of 1 ns. The flag
 flop hangs on the clock tree of release 1.1, which the change does not
-alter. The worst slack of the changed paths is @@WNS_ECO_PATHS@@.
+alter. The worst slack of the changed paths in run r12 is +143.0 ps for setup at
+SS, on the clearing write to the flag, and +20.1 ps for hold at FF, on the
+chain hop into the flag flop.
 
 13.7 Scan
 ---------
@@ -1229,7 +1254,7 @@ alter. The worst slack of the changed paths is @@WNS_ECO_PATHS@@.
 The flag flop is stitched into a ``clk`` chain by metal, because every
 functional register but those of the reset synchronizers is on a chain
 (section 10), and a flop off the chains would leave the flag untested. It
-joins chain @@CHAIN@@, one of the six chains of 1,029 flops, so that chains
+joins chain 12, one of the six chains of 1,029 flops, so that chains
 0 to 14 still hold 1,029 or 1,030 flops each. The flop's scan input takes
 the chain and its scan enable joins the scan-enable tree. SDFHx1 has only an
 inverted output, so every stage inverts, and the joined chain, now of 1,030
