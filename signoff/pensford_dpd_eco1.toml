@@ -5,6 +5,11 @@ include = "signoff/pensford_dpd_eco1.limits.toml"
 name    = "pensford_dpd_eco1"
 design  = "build/eco1/src/design.json"
 
+# The changed points must be proved against the RTL, not left to random
+# cycles. At the default time-out the rtl check leaves reg_rdata[9] undecided,
+# as in release 1.1; four times as long proves it.
+patience = 4
+
 # -D layout=build/pnr puts the 1.1 layout against the patched RTL
 [vars]
 layout = "build/eco1/pnr"
