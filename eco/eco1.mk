@@ -150,13 +150,19 @@ $(ECO1_REPORTS)/eco_paths_%.txt: $(ECO1_PNR)/6_final.odb eco/eco1_paths.tcl $(SD
 
 eco1-equivalence: $(ECO1)/equivalence/passed
 
+# The search follows the stages of the resynthesis. The flag's register is
+# the spare flop spare_10_flop0, which the job's copy of the netlist calls by
+# the register's name in the resynthesis, so that the two are paired by name.
 $(ECO1)/equivalence/passed: EQ_DIR := $(ECO1)/equivalence
 $(ECO1)/equivalence/passed: EQ_NETLIST := $(ECO1_PNR)/6_final.v
+$(ECO1)/equivalence/passed: EQ_STAGES := $(ECO1)/synth/stages
 $(ECO1)/equivalence/passed: RTL_FILES := $(ECO1_RTL)
-$(ECO1)/equivalence/passed: $(ECO1_PNR)/6_final.v $(ECO1_SRC)/design.json $(EQ_INPUTS)
+$(ECO1)/equivalence/passed: $(ECO1_PNR)/6_final.v $(ECO1)/synth/$(TOP).v $(EQ_INPUTS)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(eq_reference)
 	$(eq_netlist)
+	grep -q '^ *SDFHx1_ASAP7_75t_R spare_10_flop0 ' $(EQ_DIR)/in/netlist.v
+	sed -i 's/ spare_10_flop0 / \\u_regs.out_clip$$_SDFFE_PP0P_  /' $(EQ_DIR)/in/netlist.v
 	$(eq_job)
 	$(eq_run)
 	@touch $@
