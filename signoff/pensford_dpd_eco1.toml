@@ -79,10 +79,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The ECO script lists the 51 nets whose pins it changes, in its nets report
+# The ECO script lists the 52 nets whose pins it changes, in its nets report
 [[goal]]
 figure = "nets_rerouted"
-max    = 51
+max    = 52
 
 # Crossings and scan
 # ------------------------------------------------------------------
