@@ -1234,7 +1234,7 @@ change reroutes 52 nets (run r12): 21 new nets, 21 nets of release 1.1
 that gain or lose a pin, and ten tie nets of the spare groups that lose
 inputs. A net of release 1.1 is taken only where its wiring lies on M2 to M5,
 so that rerouting it leaves M6 and above as they are. The masks that differ
-from release 1.1 are @@LAYERS@@.
+from release 1.1 are M2 to M5 and V1 to V4, all eight of them (run r12).
 
 13.6 Timing
 -----------

@@ -118,6 +118,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" \
 eco1-views: $(ECO1_PNR)/6_final.odb $(ECO1_RTL)
 	$(ECO1_MAKE) gds views handoff-checks array-check array-check-fails routed-picture
 
+# Scaled down with 64 colours, which keep the highlight apart from the cells
 eco1-picture: $(ECO1)/$(TOP)_eco1.png
 
 $(ECO1)/$(TOP)_eco1.png: export PICTURE_DEF := $(ECO1_PNR)/6_final.def
@@ -125,7 +126,7 @@ $(ECO1)/$(TOP)_eco1.png: export PICTURE_NETS := $(ECO1_REPORTS)/eco_nets.txt
 $(ECO1)/$(TOP)_eco1.png: export PICTURE_PNG := $(ECO1_REPORTS)/eco1_full.png
 $(ECO1)/$(TOP)_eco1.png: $(ECO1_PNR)/6_final.odb eco/eco1_picture.tcl
 	PNR_DIR=$(ECO1_PNR) $(call draw_selected,eco/eco1_picture.tcl,$(ECO1_PNR)/logs/eco1_picture.log)
-	$(call shrink,$(ECO1_REPORTS)/eco1_full.png,$@)
+	$(IMAGE) $(ECO1_REPORTS)/eco1_full.png -resize 800x -colors 64 $@
 
 eco1-timing: $(ECO1_PNR)/6_final.odb $(ECO1_REPORTS)/eco_paths.txt
 	$(ECO1_MAKE) clocks slack

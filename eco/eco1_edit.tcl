@@ -306,7 +306,7 @@ close $out
 
 set out [open $::env(ECO_SPARES) w]
 foreach name [lsort $used] {
-  puts $out "$name [[[$block findInst $name] getMaster] getName]"
+  puts $out "$name  # [[[$block findInst $name] getMaster] getName]"
 }
 close $out
 
