@@ -265,8 +265,10 @@ the test or run that covers each.
        patch, the model and the interface text state exactly this edge.
      - Testbench run on the patched copy with a clipping beat and a
        clearing write in the set cycle, one cycle before and one after, and
-       a workload that never clips and leaves the flag at 0. Equivalence of
-       the ECO netlist with the resynthesized patched RTL.
+       a workload that never clips and leaves the flag at 0 (runs forward,
+       resets, workload and interval_min), and the project's 14 mutants of
+       the new logic, each caught. Equivalence of the ECO netlist with the
+       resynthesized patched RTL (runs r12 and r13).
    * - 14
      - Nine of chains 0 to 14 hold 1,030 flops and six hold 1,029, so the
        flag flop on the nearest chain can make 1,031 and break the balance
@@ -280,8 +282,9 @@ the test or run that covers each.
        runs on the ECO layout with the ECO's list of used spares, and the
        chain table and polarity of the integration notes and the scan
        definition follow the new chain.
-     - Layout check of the ECO layout, and its failing case without the
-       list of used spares. Scan flush of all 16 chains on the ECO netlist.
+     - Layout check of the ECO layout, 41 of 41, and its failing case
+       without the list of used spares. Scan flush of all 16 chains on the
+       ECO netlist, chain 12 at 1,030 flops (runs r12 and r13).
    * - 15
      - An incremental route on the routed database moves neighbouring nets
        and the M6 clock trunk, and lowering the top routing layer stops at
@@ -293,8 +296,9 @@ the test or run that covers each.
        to M5. They are spliced into a patched copy of the DEF, and the GDS
        is streamed from it.
      - Frozen check of the ECO's sign-off configuration (base layers, M6 to
-       M9) and its goals on cells and rerouted nets. Layer-by-layer
-       comparison of the ECO GDS with that of release 1.1.
+       M9) and its goals on cells and rerouted nets, 0 and 52. Layer-by-layer
+       comparison of the ECO GDS with that of release 1.1, with its failing
+       case on M6 (runs r12 and r13).
    * - 16
      - The plan takes the ECO netlist as proved against the patched RTL,
        but in release 1.1 that comparison left 1,830 of 47,150 compare
@@ -303,4 +307,6 @@ the test or run that covers each.
      - Proof is required of the changed points alone, the next state of
        the flag and ``reg_rdata[9:7]``, none of which may stand on the list
        of unproved points. The other points keep the note of release 1.1.
-     - RTL check of the ECO's sign-off run and its list of unproved points.
+     - RTL check of the ECO's sign-off run and its list of unproved points,
+       at four times the time-outs, which also proves ``reg_rdata[9]``
+       (runs r12 and r13).

@@ -351,8 +351,9 @@ The views of release 1.2 are listed below with what the top does with each.
      - The column of section 3, the pin table of section 4 and the straps
        of section 5 hold unchanged
 
-The masks that differ from release 1.1 are M2 to M5 and V1 to V4, all eight of them (run r12). All lie within M2 to
-M5 and V1 to V4, and the other masks of release 1.1 are reused as they are.
+The masks that differ from release 1.1 are M2 to M5 and V1 to V4, all
+eight of them (run r12). The other masks of release 1.1 are reused as they
+are.
 
 The flop of OUT_CLIP joins one ``clk`` chain, whose entry changes as below.
 Chains 0 to 14 still hold 1,029 or 1,030 flops, so the table of section 8
