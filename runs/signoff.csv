@@ -17,3 +17,21 @@ pensford_dpd,setup_slack_ns,0.059901
 pensford_dpd,synth_cells,74740
 pensford_dpd,timed_endpoints,78615
 pensford_dpd,wire_length_um,406523
+pensford_dpd_eco1,bench_carrier_change_cycles,176
+pensford_dpd_eco1,bench_forward_latency_cycles,16
+pensford_dpd_eco1,bench_update_cycles_per_branch,198
+pensford_dpd_eco1,bench_update_cycles_per_branch_interval_min,198
+pensford_dpd_eco1,cell_area_um2,12799.7
+pensford_dpd_eco1,core_area_um2,26094.7
+pensford_dpd_eco1,die_area_um2,26873.9
+pensford_dpd_eco1,excepted_endpoints,360
+pensford_dpd_eco1,exceptions,13
+pensford_dpd_eco1,forward_latency_spread_cycles,0
+pensford_dpd_eco1,hold_slack_ns,0.008712
+pensford_dpd_eco1,max_delays_ns,16
+pensford_dpd_eco1,period_ns,1
+pensford_dpd_eco1,power_mw,60.1062
+pensford_dpd_eco1,setup_slack_ns,0.059901
+pensford_dpd_eco1,synth_cells,75152
+pensford_dpd_eco1,timed_endpoints,78620
+pensford_dpd_eco1,wire_length_um,407174
