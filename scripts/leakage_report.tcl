@@ -2,6 +2,9 @@
 # leakage_report.tcl : leakage of every instance at one corner
 # ==============================================================================
 
+if {![file readable $::env(LEAKAGE_DB)]} {
+  error "no database $::env(LEAKAGE_DB)"
+}
 source [file join [file dirname [info script]] corner_libraries.tcl]
 read_db $::env(LEAKAGE_DB)
 
