@@ -258,7 +258,8 @@ def threshold_share(components, classes):
             fail(f"{name}: master {master} has no SLVT, LVT or RVT suffix")
     total = sum(counts.values())
     return {
-        "counted": "standard cells other than decap, filler and tap cells, spares and clock tree included",
+        "counted": ("standard cells with a Liberty view (flops, clock tree, ties, spares "
+                    "and other logic), decap, filler and tap cells left out"),
         "cells": total,
         "by_threshold": {label: {"cells": count, "share": count / total if total else 0.0}
                          for label, count in counts.items()},
@@ -420,7 +421,7 @@ def main():
     lines.append("")
     for corner in corners:
         lines.append(f"Read {corner}: {reports[corner][0]}")
-    lines.append(f"Read DEF: {args.def_file}, {sum(1 for _ in clock_pins)} pins on clock nets")
+    lines.append(f"Read DEF: {args.def_file}, {len(clock_pins)} pins on clock nets")
     lines.append(f"Read used spares: {args.used_spares}, {len(used)} instances")
     if sums["physical"][corners[0]] is None:
         lines.append("Decap, filler and tap cells have no Liberty view, so they add no leakage.")
