@@ -58,13 +58,14 @@ carry the inverted core reset. With nets that carry the reset itself
 check proved all 15,540 registers, the flag's spare flop among them,
 paired with ``u_regs.out_clip`` by its behaviour.
 
-eqcheck then found the ECO netlist against the patched RTL INCONCLUSIVE
-(exit 2). The hints of the 1.1 synthesis no longer match the reference,
-whose net numbers the patched RTL shifts, and the flag's spare flop has no
-partner by name. With the stages of the resynthesis as hints and the spare
-flop renamed to ``u_regs.out_clip`` in the job's copy of the netlist, it
-proved them EQUIVALENT (exit 0). The ECO netlist itself keeps the spare's
-name.
+The equivalence checker (Tools of the Pensford-DPD Flow, section 1) then
+found the ECO netlist against the patched RTL inconclusive, which fails.
+The hints of the 1.1 synthesis no longer match the reference, whose net
+numbers the patched RTL shifts, and the flag's spare flop has no partner by
+name. With the stages of the resynthesis as hints and the spare flop
+renamed to ``u_regs.out_clip`` in the job's copy of the netlist, it proved
+them equivalent. Both verdicts are quoted in the tools' Log Excerpts,
+section 5. The ECO netlist itself keeps the spare's name.
 
 4 RTL Check
 -----------

@@ -114,7 +114,8 @@ required:
   fails;
 * the patched model's 58 tests, and the 14 mutants of the new logic, each
   caught, with a change of a comment alone surviving;
-* eqcheck: the ECO netlist EQUIVALENT to the patched RTL.
+* the ECO netlist proved equivalent to the patched RTL by the equivalence
+  checker (Tools of the Pensford-DPD Flow, section 1).
 
 The mutants of the new logic and the testbench runs that caught each are
 listed below (``build/eco1/mutants/table.txt``).
