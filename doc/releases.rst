@@ -1,0 +1,262 @@
+.. ============================================================================
+.. releases.rst : release notes of pensford_dpd
+.. ============================================================================
+
+==========================
+Pensford-DPD Release Notes
+==========================
+
+1 Design
+========
+
+Pensford-DPD is hardened as one flat ASAP7 macro, ``pensford_dpd``, and the
+SoC stacks eight instances in a column. Release 1.0 was the first
+signed-off layout. Release 1.1 rebuilt it on an outline that lies on the
+column's track and strap grid, and timed ``scan_en`` in shift mode.
+Release 1.2 is a metal-only ECO of the routed 1.1 database on its spare
+cells, and release 1.3 changes the threshold-voltage implants of the routed
+1.2 database alone.
+
+A release is the commit that adds the record of its closing sign-off run
+(``runs/signoff.csv``) to the commit that run built, and it changes no
+source. The closing run is ``make signoff`` from a fresh clone. The release
+run moves that clone to the release commit and runs ``signoff run
+--release`` on the databases, views and checks that the closing run built,
+without rebuilding them. The release bars allow nothing open, and the
+``record`` check compares the main figures with the committed record. The
+release and the record cannot be written in one run, so they are two runs.
+
+The releases are listed below with the commit each was built from and its
+two runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 14 34
+
+   * - Release
+     - Commit
+     - Built from
+     - Closing run
+     - Release run
+     - Change
+   * - 1.0
+     - c8eb99c
+     - 32567d7
+     - r06
+     - r07
+     - First signed-off layout
+   * - 1.1
+     - d351ae3
+     - f55b99b
+     - r10
+     - r11
+     - Outline on the column's grid, ``scan_en`` timed in shift mode
+   * - 1.2
+     - 124ab04
+     - d3d701d
+     - r13
+     - r14
+     - Output clip flag OUT_CLIP, metal-only ECO on the spare cells
+   * - 1.3
+     - (in progress)
+     -
+     -
+     -
+     - Leakage recovery by threshold swap on the routed 1.2 layout
+
+The main figures of each release run are compared below. Slack, drop and
+power are the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.0, run r07
+     - 1.1, run r11
+     - 1.2, run r14
+   * - Setup slack, SS
+     - +57.9 ps
+     - +59.9 ps
+     - +59.9 ps
+   * - Hold slack, FF
+     - +7.8 ps
+     - +8.7 ps
+     - +8.7 ps
+   * - Static drop, worst rail
+     - 1.02% (7.2 mV)
+     - 0.97% (6.8 mV, VDD)
+     - 0.97% (6.8 mV, VDD)
+   * - Power at TT, workload
+     - 60.6 mW
+     - 60.1 mW
+     - 60.1 mW
+   * - Die area
+     - 27,598 um2
+     - 26,874 um2
+     - 26,874 um2
+   * - Router markers
+     - 0
+     - 0
+     - 0
+
+2 Release 1.0
+=============
+
+Release 1.0 is commit c8eb99c, which adds the record of run r06 to commit
+32567d7. Run r07, ``signoff run signoff/pensford_dpd.toml --release`` on
+the build of run r06, ended in the verdict below.
+
+.. code-block:: text
+
+   SIGNOFF PASS pensford_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its outline was 262.764 x 105.030 um (27,598 um2), with M8 straps at a
+pitch of 5.4 um, and both modes held ``scan_en`` constant. Release 1.1
+replaces it. A second ``make signoff`` from a fresh clone of c8eb99c was
+not run.
+
+3 Release 1.1
+=============
+
+3.1 Sign-off
+------------
+
+Release 1.1 is commit d351ae3, which adds the record of run r10 to commit
+f55b99b. Run r11, ``signoff run signoff/pensford_dpd.toml --release`` on
+the build that ``make signoff`` made from a fresh clone in run r10, with
+the clone moved to d351ae3, ended in the verdict below.
+
+.. code-block:: text
+
+   SIGNOFF PASS pensford_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is still signed off, and ``make signoff`` still rebuilds and
+signs it off. Its DEF in run r13 equals that of runs r09 and r10 byte for
+byte. A second ``make signoff`` from a fresh clone of d351ae3 was
+not run.
+
+3.2 Change
+----------
+
+Against release 1.0, release 1.1 changes two things that the top meets when
+it assembles the column of eight, and no RTL.
+
+* Shift mode times ``scan_en`` as an input on ``clk`` within the shift
+  port budget, with no case analysis on it. ``test_mode`` stays held at 1,
+  with its reason. The flow puts ``scan_en`` behind a port buffer and
+  repairs its tree in the shift scenes. The shift-mode Liberty views carry
+  its setup and hold arcs at SS, TT and FF, and the shift-mode SDC is a
+  hand-off view.
+* The outline is 259.200 x 103.680 um, which is 2,160 M4 tracks and 18 M8
+  strap pitches of 5.76 um high, with a core margin of 1.08 um, so the
+  pins and M8 straps of eight abutted instances lie on one grid. The array
+  check finds them there and fails on the 1.0 outline.
+
+4 Release 1.2
+=============
+
+4.1 Sign-off
+------------
+
+Release 1.2 is commit 124ab04, which adds the record of run r13 to commit
+d3d701d. The commits between the two change documents alone. The closing
+run r13, ``make signoff`` from a fresh clone of d3d701d, rebuilt release
+1.1, applied the ECO to its routed database and ended in SIGNOFF PASS for
+both sign-off configurations, the block's and the ECO's, with nothing
+pending. Every project check passed on both layouts. Run r14, ``signoff run
+--release`` of each configuration on that build, ended in the verdicts
+below.
+
+.. code-block:: text
+
+   SIGNOFF PASS pensford_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pensford_dpd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO run's rtl check left 433 of 47,153 compare points to its random
+cycles, none of them a changed point.
+
+4.2 Change
+----------
+
+Release 1.2 adds the output clip flag OUT_CLIP in STATUS[7], and ID reads
+0x50440204. The RTL, testbench, model, constraints and flow scripts of
+release 1.1 are unchanged, so ``make`` still rebuilds the 1.1 database byte
+for byte. The change is a script on that database, and every change to the
+RTL, model and testbench is a patch in ``eco/``. The outline, pins, clock
+tree, base layers and M6 to M9 are those of release 1.1.
+
+The ECO runs on the routed 1.1 database as scripted make stages
+(``eco/eco1.mk``). An edit rewires spare cells, and the ECO's nets alone are
+routed on M2 to M5 in a scratch session where every other net is held as
+special wiring. That wiring is spliced into the edited layout, and the GDS
+is streamed from it.
+
+The ECO's own targets are listed below with the frozen check of run r13
+against the routed 1.1 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Target
+     - Goal
+     - Run r13
+   * - Cells added, removed, moved, resized
+     - 0
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - At most the ECO's 52
+     - 52
+   * - Ports, pins, pin order, outline
+     - Unchanged
+     - Unchanged
+   * - Clock tree, base layers
+     - Unchanged
+     - Unchanged
+   * - M6 to M9 and V5 to V8
+     - Every shape kept
+     - Kept
+   * - Masks changed
+     - Within M2 to M5, V1 to V4
+     - M2 to M5, V1 to V4
+   * - LEF abstract
+     - Equal to that of 1.1
+     - Byte for byte
+   * - Spare cells used
+     - Spares only
+     - 21 of 5 groups
+   * - Worst setup of the ECO's paths, SS
+     - Slack >= 0
+     - +143.0 ps
+   * - Worst hold of the ECO's paths, FF
+     - Slack >= 0
+     - +20.1 ps
+
+4.3 Masks and Views
+-------------------
+
+The changed masks are M2, M3, M4, M5, V1, V2, V3 and V4. The mask order
+takes this list from ``build/eco1/checks/gds_layers/changed_layers.txt``.
+The top replaces the GDS, the Liberty views of both modes at SS, TT and FF,
+the netlist, the SPEF and the SDC. It keeps the LEF abstract, its column,
+the pin table and the straps (Pensford-DPD integration notes, section 10).
+Scan chain 12 takes the flag flop and now holds 1,030 flops, so it
+delivers its input rather than its complement.
+
+4.4 Proof
+---------
+
+The ECO netlist is proved equal to the resynthesis of the patched RTL by
+the sign-off command's equiv check (15,540 registers) and by the
+equivalence checker (Tools of the Pensford-DPD Flow, section 1). The
+sign-off command's rtl check proves the flag's next state and
+``reg_rdata[9:7]`` against the patched RTL. The first builds are recorded
+with run r12.
+
+5 Release 1.3
+=============
+
+Release 1.3 is a leakage recovery that swaps standard cells of the routed
+1.2 database for their same-footprint threshold-voltage twins and changes
+only the threshold implant masks.
