@@ -310,3 +310,54 @@ the test or run that covers each.
      - RTL check of the ECO's sign-off run and its list of unproved points,
        at four times the time-outs, which also proves ``reg_rdata[9]``
        (runs r12 and r13).
+
+4 Release 1.3 Change
+====================
+
+The release 1.3 change, which swaps cells of the routed 1.2 database for
+their threshold-voltage twins, was reviewed the same way. Its findings are
+listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 17
+     - In the kit, the RVT layouts of 18 masters (AOI21x1, OAI21x1, AO21x1,
+       AO21x2, BUFx10, AO222x2, OA222x2 and some xp cells) have no M1 pin
+       labels (text on layer 19/251), which their LVT and SLVT layouts
+       carry. A single AOI21x1 taken from LVT to RVT makes a comparison of
+       the layers report a changed M1 pin and fail, although no polygon
+       has changed.
+     - Medium
+     - The missing labels of the kit are stated. The mask comparison
+       compares polygons layer by layer and reports text that differs only
+       inside swapped instances separately, as a note. A polygon that
+       changes on any layer other than 97 and 98 fails.
+     - Comparison of the 1.2 and 1.3 GDS, with polygons changed on 97 and
+       98 alone and text notes only inside swapped cells
+       (``make eco2-gds-layers``), and its failing case with a polygon
+       added on another layer (``make eco2-gds-layers-fails``). LVS of the
+       release 1.3 sign-off run (run r16).
+   * - 18
+     - The plan left the choice of swaps to the resizer's power recovery.
+       Because the flow's dont_use list bars SDF* and ICG*, it would leave
+       all 15,536 flops as they are, although SDFHx1 leaks 23.7 nW in LVT
+       against 3.6 nW in RVT at SS, some 310 uW that could be saved. The
+       kit's Liberty has no cell_footprint attribute either, and a
+       restriction to the footprint then has nothing to compare and admits
+       other drive strengths.
+     - Low
+     - The swap script changes the masters itself, from a fixed map of
+       each master to its threshold twins. The project's footprint check
+       proves that every resize is a twin of the same footprint.
+     - Footprint check (``make eco2-footprint``) and its failing case on a
+       real resize (``make eco2-footprint-fails``). Frozen check of the
+       eco2 sign-off configuration with cells_moved and nets_rerouted at 0
+       (run r16). Leakage report by cell class before and after the swap
+       (``make eco2-leakage``, run r15).
