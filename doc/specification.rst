@@ -1261,3 +1261,84 @@ inverted output, so every stage inverts, and the joined chain, now of 1,030
 flops, delivers its input at ``scan_out`` where it delivered the complement
 in release 1.1. The chain table is given in the Pensford-DPD integration
 notes, section 10.
+
+14 Release 1.3 Change
+=====================
+
+14.1 Threshold Swap
+-------------------
+
+Release 1.3 lowers the block's leakage, for the budget of the radio unit
+that section 11.7 serves, without a change of function, placement or
+wiring. Each of the kit's standard cells comes in SLVT, LVT and RVT
+versions of the same size, site, pins and obstructions, which differ only
+in the threshold implant (layer 97 for SLVT and 98 for LVT, none for RVT).
+A cell of the routed 1.2 layout whose paths have slack to spare takes the
+twin of a higher threshold in its place, so that only the implant masks
+change. An LVT cell leaks about one sixth of an SLVT cell at SS, 100 C, and
+an RVT cell about one sixth of an LVT cell.
+
+14.2 Candidates and Order
+-------------------------
+
+Every standard cell is a candidate, the flops among them, except the
+following:
+
+.. table::
+
+   ===============================  ==============================================
+   Cells kept                       Reason
+   ===============================  ==============================================
+   clock buffers, inverters, gates  the clock tree, its insertion and skew are
+                                    those of release 1.2
+   tie cells                        no path through them, and almost no leakage
+   fill, decap and tap cells        no Liberty view, so no modelled leakage
+   RVT cells                        already at the highest threshold
+   ===============================  ==============================================
+
+The unused spare cells are RVT from release 1.1 on. The cells that release
+1.2 took from the spares are ordinary logic here. Each swap moves a cell one
+threshold step (SLVT to LVT, or LVT to RVT). The candidates are taken in the
+order of leakage saved per ps of delay added, from the kit's SS figures, and
+a swap is kept only where the setup guard below still holds in the timer.
+An SLVT cell that has taken LVT may then take a second step to RVT in the
+same way. Every batch of 2,000 candidates is timed again in full, and the
+result is timed in both modes at SS, TT and FF, one corner a session; a
+swap on a path that breaks a guard there is undone.
+
+14.3 Guards
+-----------
+
+The swap keeps the following guards, timed with the sign-off parasitics of
+the 1.2 layout, which the swap does not change:
+
+.. table::
+
+   ==============================  ================  ===========================================
+   Check                           Guard             Reason
+   ==============================  ================  ===========================================
+   setup at SS, functional mode    >= +20 ps         room for a later metal change and for the
+                                                     top's flat timing
+   setup, shift mode               >= 0              the tester's clock of 10 ns
+   hold at FF, both modes          no worse than     the top's flat timing reads hold inside a
+                                   release 1.2       block a few ps worse than the block alone
+   hold at SS and TT, both modes   >= +8.7 ps        the same margin as at FF
+   slew, capacitance and fanout    no fault          as in release 1.2
+   ==============================  ================  ===========================================
+
+Release 1.2 holds +8.7 ps of hold at FF in both modes. The swap itself keeps
++21 ps of setup, one picosecond over the guard, for the difference between
+its timer and sign-off's. The port budgets of the Pensford-DPD interface,
+section 3, and the insertion delay, skew and SLVT share of sections 11.6 and
+11.7 hold as in release 1.2.
+
+14.4 Masks
+----------
+
+No cell is added, removed or moved and no net is rerouted, so every routing
+and via layer (M1 to M9, V0 to V8) keeps every shape. Only layers 97 (SLVT)
+and 98 (LVT) may change. The kit's RVT layouts of 18 masters (AOI21x1,
+OAI21x1, AO21x1, AO21x2, BUFx10, AO222x2, OA222x2 and some xp cells) lack the
+M1 pin labels (text on 19/251) of their LVT and SLVT twins, with the same
+polygons on every layer, so a swap to RVT can drop pin text but never a
+shape. The abstract is that of release 1.1.
