@@ -6,6 +6,11 @@
 
 Exit 0 only when every changed layer is one of the allowed ones. A missing or
 unreadable file, a layer map without names or nothing to compare fails.
+
+A layer changes where the XOR of its flattened shapes is not empty or where
+its texts differ. With --same-counts a changed number of flat shapes is a
+change too. With --text-inside, text differences that lie wholly inside the
+listed cell boxes are reported as a note and are no change.
 """
 
 import argparse
@@ -14,11 +19,12 @@ import re
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
-from collections import Counter
+from collections import Counter, defaultdict
 
 import klayout.db as db
 
 ALLOWED_PURPOSES = ("drawing", "pin", "label")
+BOX_GRID_UM = 2.0
 
 
 class InputError(Exception):
@@ -49,6 +55,61 @@ def read_layer_names(paths):
     if not names:
         raise InputError(f"no layer names in {' '.join(paths)}")
     return names
+
+
+# ------------------------------------------------------------------------------
+# Cell boxes for texts
+# ------------------------------------------------------------------------------
+
+class CellBoxes:
+    """Placed boxes of named cells, found by point on a coarse grid."""
+
+    def __init__(self, path, dbu):
+        if not os.path.isfile(path):
+            raise InputError(f"missing {path}")
+        self.boxes = []
+        self.grid = defaultdict(list)
+        self.step = round(BOX_GRID_UM / dbu)
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                try:
+                    corners = [round(float(value) / dbu) for value in words[-4:]]
+                except ValueError:
+                    raise InputError(f"unparsed line {number} of {path}: {line.strip()}")
+                if len(words) < 5 or corners[0] >= corners[2] or corners[1] >= corners[3]:
+                    raise InputError(f"unparsed line {number} of {path}: {line.strip()}")
+                index = len(self.boxes)
+                self.boxes.append((words[0], " to ".join(words[1:-4]), corners))
+                for column in range(corners[0] // self.step, corners[2] // self.step + 1):
+                    for row in range(corners[1] // self.step, corners[3] // self.step + 1):
+                        self.grid[(column, row)].append(index)
+        if not self.boxes:
+            raise InputError(f"no cell boxes in {path}")
+
+    def holding(self, x, y):
+        """Index of a box that holds the point, its edges included, or None."""
+        for index in self.grid.get((x // self.step, y // self.step), ()):
+            x0, y0, x1, y1 = self.boxes[index][2]
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                return index
+        return None
+
+
+def split_texts(texts_a, texts_b, boxes):
+    """Text differences outside the boxes, and those inside by box."""
+    outside = Counter()
+    inside = defaultdict(Counter)
+    for sign, difference in (("-", texts_a - texts_b), ("+", texts_b - texts_a)):
+        for (string, x, y), count in difference.items():
+            index = boxes.holding(x, y) if boxes else None
+            if index is None:
+                outside[(sign, string, x, y)] += count
+            else:
+                inside[index][(sign, string)] += count
+    return outside, inside
 
 
 # ------------------------------------------------------------------------------
@@ -111,7 +172,7 @@ def texts(layout, top, layer):
     return found
 
 
-def compare(before, after, store):
+def compare(before, after, store, boxes=None, same_counts=False):
     """Shape and text counts and XOR area of every layer of either layout."""
     (layout_a, top_a), (layout_b, top_b) = before, after
     keys = sorted({(info.layer, info.datatype) for layout in (layout_a, layout_b)
@@ -131,15 +192,47 @@ def compare(before, after, store):
         texts_a = texts(layout_a, top_a, index_a) if index_a in with_texts_a else Counter()
         texts_b = texts(layout_b, top_b, index_b) if index_b in with_texts_b else Counter()
         difference = region_a ^ region_b
+        shapes = (shape_count(layout_a, index_a, placed_a) if index_a is not None else 0,
+                  shape_count(layout_b, index_b, placed_b) if index_b is not None else 0)
+        texts_outside, texts_inside = split_texts(texts_a, texts_b, boxes) if texts_a != texts_b else (Counter(), {})
+        polygons_changed = not difference.is_empty() or (same_counts and shapes[0] != shapes[1])
         rows.append({
             "key": key,
-            "shapes": (shape_count(layout_a, index_a, placed_a) if index_a is not None else 0,
-                       shape_count(layout_b, index_b, placed_b) if index_b is not None else 0),
+            "shapes": shapes,
             "texts": (sum(texts_a.values()), sum(texts_b.values())),
             "xor": difference.area() * layout_a.dbu ** 2,
-            "changed": not difference.is_empty() or texts_a != texts_b,
+            "polygons_changed": polygons_changed,
+            "texts_outside": texts_outside,
+            "texts_inside": texts_inside,
+            "changed": polygons_changed or bool(texts_outside),
         })
     return rows
+
+
+def change_detail(row):
+    """Why a layer counts as changed, for the failure line."""
+    details = []
+    if row["xor"] > 0:
+        details.append(f"XOR {row['xor']:.4f} um2")
+    if row["shapes"][0] != row["shapes"][1]:
+        details.append(f"shapes {row['shapes'][0]} to {row['shapes'][1]}")
+    if row["texts_outside"]:
+        sign, string, x, y = sorted(row["texts_outside"])[0]
+        details.append(f"{sum(row['texts_outside'].values())} texts differ outside the swapped cells, "
+                       f"first {sign}{string} at ({x}, {y})")
+    return ", ".join(details)
+
+
+def text_note(row, boxes, label):
+    """One line on the texts that differ inside listed cells, by master."""
+    removed = sum(count for counts in row["texts_inside"].values()
+                  for (sign, _), count in counts.items() if sign == "-")
+    added = sum(count for counts in row["texts_inside"].values()
+                for (sign, _), count in counts.items() if sign == "+")
+    cells = Counter(boxes.boxes[index][1] for index in row["texts_inside"])
+    listed = ", ".join(f"{name} {count}" for name, count in sorted(cells.items()))
+    return (f"NOTE  {row['key'][0]}/{row['key'][1]} {label}: {removed} texts removed and {added} added, "
+            f"all inside {len(row['texts_inside'])} swapped cells ({listed})")
 
 
 # ------------------------------------------------------------------------------
@@ -154,6 +247,11 @@ def main():
                         help="layer properties (.lyp) or technology (.lyt) of the kit, naming the layers")
     parser.add_argument("--allow", nargs="+", default=[], help="layer names that may change")
     parser.add_argument("--report", required=True, help="list of changed layers")
+    parser.add_argument("--same-counts", action="store_true",
+                        help="a changed number of flat shapes changes the layer")
+    parser.add_argument("--text-inside",
+                        help="cell boxes (name, masters, x0 y0 x1 y1 in um, one a line) "
+                             "inside which text differences are only noted")
     args = parser.parse_args()
 
     start = time.time()
@@ -165,8 +263,9 @@ def main():
             raise InputError(f"top cells differ: {before[1].name} and {after[1].name}")
         if abs(before[0].dbu - after[0].dbu) > 1e-12:
             raise InputError(f"database units differ: {before[0].dbu} and {after[0].dbu}")
+        boxes = CellBoxes(args.text_inside, before[0].dbu) if args.text_inside else None
         store = db.DeepShapeStore()
-        rows = compare(before, after, store)
+        rows = compare(before, after, store, boxes, args.same_counts)
     except (InputError, OSError, ElementTree.ParseError) as fault:
         print(f"FAIL  input unreadable: {fault}")
         return 1
@@ -176,12 +275,15 @@ def main():
           f"{'texts before':>13} {'texts after':>12} {'XOR um2':>10}  result")
     outside = []
     changed = []
+    notes = []
     for row in rows:
         name, purpose = names.get(row["key"], ("unnamed", ""))
         label = f"{name} {purpose}".strip()
         allowed = name in args.allow and purpose in ALLOWED_PURPOSES
+        if row["texts_inside"]:
+            notes.append(text_note(row, boxes, label))
         if not row["changed"]:
-            result = "same"
+            result = "texts in swapped cells" if row["texts_inside"] else "same"
         elif allowed:
             result = "changed"
         else:
@@ -202,17 +304,22 @@ def main():
                          f"texts {row['texts'][0]} to {row['texts'][1]}\n")
         if not changed:
             handle.write("# none\n")
+        for note in notes:
+            handle.write(note + "\n")
 
     print()
     print(f"{len(rows)} layers, {compared} holding shapes, {len(changed)} changed, "
           f"in {time.time() - start:.0f} s")
+    for note in notes:
+        print(note)
     if not compared:
         print("FAIL  no shapes to compare")
         return 1
     for row in outside:
         name, purpose = names.get(row["key"], ("unnamed", ""))
+        detail = f"  ({change_detail(row)})" if args.same_counts or args.text_inside else ""
         print(f"FAIL  {row['key'][0]}/{row['key'][1]} {name} {purpose} changed, "
-              f"outside {' '.join(args.allow) or 'no allowed layers'}".rstrip())
+              f"outside {' '.join(args.allow) or 'no allowed layers'}".rstrip() + detail)
     if outside:
         return 1
     print(f"PASS  changed layers within {' '.join(args.allow) or 'no allowed layers'}: "
