@@ -325,9 +325,15 @@ def check_pins(checks, design, settings):
                   "APB pins between the streams")
 
 
+def threshold_family(master):
+    """Master name without its threshold suffix, the same for every twin."""
+    return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", master)
+
+
 def check_taps(checks, design, masters, settings):
     dbu = design["dbu"]
-    tap_master = settings["tap_master"]
+    # A tap swapped to another threshold twin is still a tap
+    tap_family = threshold_family(settings["tap_master"])
     taps_by_row = defaultdict(list)
     cells_by_row = defaultdict(list)
     for name, part in design["components"].items():
@@ -336,7 +342,7 @@ def check_taps(checks, design, masters, settings):
             continue
         width = master["size"][0] * dbu
         centre = part["at"][0] + width / 2
-        if part["master"] == tap_master:
+        if threshold_family(part["master"]) == tap_family:
             taps_by_row[part["at"][1]].append(centre)
         else:
             cells_by_row[part["at"][1]].append((centre, name))
