@@ -19,7 +19,7 @@ import sys
 from collections import Counter
 
 TWIN_SUFFIX = re.compile(r"^(.+)_ASAP7_75t_(SL|L|R)$")
-SEQUENTIAL_PREFIXES = ("DFF", "DHL", "DLL", "ICG", "SDF", "ASYNC")
+SEQUENTIAL_PREFIXES = ("DFF", "DHL", "DLL", "ICG", "SDF")
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 CLASSES = ("sequential", "logic", "physical")
 THRESHOLD_LAYER = re.compile(r"^LAYER (SLVT|LVT|RVT)([NP])$")
