@@ -99,16 +99,20 @@ class CellBoxes:
 
 
 def split_texts(texts_a, texts_b, boxes):
-    """Text differences outside the boxes, and those inside by box."""
+    """Text differences outside the boxes, and those inside by box.
+
+    Inside a box, a difference is a copy where the same text stays at the
+    same place in both layouts and only its number of copies differs.
+    """
     outside = Counter()
     inside = defaultdict(Counter)
-    for sign, difference in (("-", texts_a - texts_b), ("+", texts_b - texts_a)):
+    for sign, difference, other in (("-", texts_a - texts_b, texts_b), ("+", texts_b - texts_a, texts_a)):
         for (string, x, y), count in difference.items():
             index = boxes.holding(x, y) if boxes else None
             if index is None:
                 outside[(sign, string, x, y)] += count
             else:
-                inside[index][(sign, string)] += count
+                inside[index][(sign, "copy" if other[(string, x, y)] else "text")] += count
     return outside, inside
 
 
@@ -225,14 +229,17 @@ def change_detail(row):
 
 def text_note(row, boxes, label):
     """One line on the texts that differ inside listed cells, by master."""
-    removed = sum(count for counts in row["texts_inside"].values()
-                  for (sign, _), count in counts.items() if sign == "-")
-    added = sum(count for counts in row["texts_inside"].values()
-                for (sign, _), count in counts.items() if sign == "+")
+    totals = Counter()
+    for counts in row["texts_inside"].values():
+        totals.update(counts)
+    removed = totals[("-", "copy")] + totals[("-", "text")]
+    added = totals[("+", "copy")] + totals[("+", "text")]
+    copies = totals[("-", "copy")] + totals[("+", "copy")]
     cells = Counter(boxes.boxes[index][1] for index in row["texts_inside"])
     listed = ", ".join(f"{name} {count}" for name, count in sorted(cells.items()))
     return (f"NOTE  {row['key'][0]}/{row['key'][1]} {label}: {removed} texts removed and {added} added, "
-            f"all inside {len(row['texts_inside'])} swapped cells ({listed})")
+            f"{copies} of them copies of a text kept at its place, all inside "
+            f"{len(row['texts_inside'])} swapped cells ({listed})")
 
 
 # ------------------------------------------------------------------------------
