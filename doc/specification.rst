@@ -1337,8 +1337,10 @@ section 3, and the insertion delay, skew and SLVT share of sections 11.6 and
 
 No cell is added, removed or moved and no net is rerouted, so every routing
 and via layer (M1 to M9, V0 to V8) keeps every shape. Only layers 97 (SLVT)
-and 98 (LVT) may change. The kit's RVT layouts of 18 masters (AOI21x1,
-OAI21x1, AO21x1, AO21x2, BUFx10, AO222x2, OA222x2 and some xp cells) lack the
-M1 pin labels (text on 19/251) of their LVT and SLVT twins, with the same
-polygons on every layer, so a swap to RVT can drop pin text but never a
-shape. The abstract is that of release 1.1.
+and 98 (LVT) may change. The twins of every master draw the same polygons
+on every other layer. In 18 masters (AOI21x1, OAI21x1, AO21x1, AO21x2,
+BUFx10, AO222x2, OA222x2 and eleven xp cells) the LVT and SLVT layouts carry
+a second copy of some M1 pin labels (text on 19/251) at the same place,
+which the RVT layout does not, so a swap to RVT removes those copies. The
+names and places of the labels are the same in all three. The abstract is
+that of release 1.1.
