@@ -21,14 +21,14 @@ ECO2_ROUNDS      := 3
 include eco/eco2_checks.mk
 include eco/leakage.mk
 
-.PHONY: eco2 eco2-all eco2-ci eco2-twins eco2-parasitics eco2-swap eco2-swap-fails eco2-layout eco2-views \
+.PHONY: eco2 eco2-all eco2-ci eco2-twins eco2-twins-fails eco2-parasitics eco2-swap eco2-swap-fails eco2-layout eco2-views \
         eco2-timing eco2-equivalence eco2-picture eco2-leakage eco2-leakage-after
 
 eco2: eco2-layout eco2-views eco2-timing eco2-equivalence eco2-picture eco2-leakage
 
 eco2-all: eco2 eco2-swap-fails eco2-footprint eco2-footprint-fails eco2-gds-layers eco2-gds-layers-fails \
           eco2-lef-same eco2-lef-same-fails eco2-check eco2-check-fails eco2-leakage-fails \
-          eco2-twins
+          eco2-twins eco2-twins-fails
 
 # The lock and design checks of the swap's configuration, for continuous
 # integration
@@ -45,6 +45,24 @@ eco2-twins: eco/vt_twins.py $(ECO2_TWINS)
 	@mkdir -p $(ECO2)
 	python3 eco/vt_twins.py --kit $(KIT) --out $(ECO2)/vt_twins.tsv
 	cmp $(ECO2)/vt_twins.tsv $(ECO2_TWINS)
+
+# An LVT INVx1 one site wider than its twins must leave the map
+eco2-twins-fails: $(ECO2)/checks/twins_broken/failed
+
+$(ECO2)/checks/twins_broken/failed: eco/vt_twins.py
+	@rm -rf $(@D) && mkdir -p $(@D)/kit/lef $(@D)/kit/lib
+	ln -s $(KIT)/lib/NLDM $(@D)/kit/lib/NLDM
+	ln -s $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(@D)/kit/lef/
+	awk '$$1 == "MACRO" { inside = ($$2 == "INVx1_ASAP7_75t_L") } \
+	    inside && $$1 == "SIZE" { $$2 = sprintf("%.3f", $$2 + 0.054); widened++ } \
+	    { print } END { exit (widened != 1) }' $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    > $(@D)/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+	python3 eco/vt_twins.py --kit $(@D)/kit --out $(@D)/vt_twins.tsv > $(@D)/twins.log
+	cat $(@D)/twins.log
+	grep -F '211 twin sets written' $(@D)/twins.log
+	grep -F 'their macros differ: INVx1' $(@D)/twins.log
+	! cmp -s $(@D)/vt_twins.tsv $(ECO2_TWINS)
+	@touch $@
 
 # ------------------------------------------------------------------------------
 # Sign-off parasitics of the 1.2 layout
