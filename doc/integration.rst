@@ -14,7 +14,8 @@ APB on the west edge. The ports and registers are given in the Pensford-DPD
 interface document, and the floorplan and clock structure in the Pensford-DPD
 specification, section 11. Every figure below names the run that measured
 it. The runs are listed in the project's run table. Sections 2 to 9 give
-release 1.1, and section 10 what release 1.2 changes.
+release 1.1, section 10 what release 1.2 changes and section 11 what
+release 1.3 changes.
 
 2 Views
 =======
@@ -374,3 +375,51 @@ holds for release 1.2 as well.
 
 Scan patterns of release 1.1 must be generated again for this chain, because
 it is one flop longer and no longer inverts.
+
+11 Release 1.3
+==============
+
+Release 1.3 has the function, registers, pins, placement and wiring of
+release 1.2. Standard cells with slack to spare take their twins of a
+higher threshold in place (Pensford-DPD specification, section 14), which
+cuts the block's standard-cell leakage at SS, 100 C to 31% of
+release 1.2's (run r15). Only the threshold implant masks change.
+
+The views of release 1.3 are listed below with what the top does with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 48
+
+   * - View
+     - Top
+     - Content
+   * - GDS
+     - Replaces
+     - Full layout of release 1.3
+   * - Liberty, functional and shift
+     - Replaces
+     - Timing models at SS, TT and FF in both modes, as in section 2, with
+       the slower cells' arcs
+   * - Netlist
+     - Replaces
+     - Gate-level Verilog with the swapped masters
+   * - SPEF
+     - Replaces
+     - The parasitics of release 1.2, value for value, because no wire
+       changes; only the cell names of the connection lines follow the swap
+   * - SDC
+     - Keeps
+     - Equal to release 1.2's, byte for byte
+   * - Changed-mask list
+     - Adds
+     - The masks that differ from release 1.2
+   * - LEF abstract
+     - Keeps
+     - The column of section 3, the pin table of section 4 and the straps
+       of section 5 hold unchanged
+
+The masks that differ from release 1.2 are the SLVT implant (layer 97) and
+the LVT implant (layer 98) alone (run r15). Every other mask of release 1.2
+is reused as it is. The scan chains, their lengths and polarities are
+those of release 1.2, so its scan patterns hold.
