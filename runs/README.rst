@@ -32,6 +32,7 @@ means that the stage did not produce the figure.
    r12  e372e1b + ECO   ECO sign-off    +59.9   0       +8.7      --           0    12,800  ``r12_eco.rst``
    r13  d3d701d         whole sign-off  +59.9   0       +8.7      --           0    12,800  ``r13_signoff.rst``
    r14  124ab04         release runs    +59.9   0       +8.7      --           0    12,800  ``r14_release.rst``
+   r15  b26913b         swap sign-off   +21.1   0       +8.7      --           0    12,800  ``r15_swap.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -50,4 +51,7 @@ scratch session, so the overflow column does not apply. Run r12 built the ECO on
 scripts were written, and its whole ECO run failed only the goal on
 rerouted nets (52 against a bound of 51, since raised to the ECO's own
 count) and the record, which had no rows yet. The 1.1 layout of r13 is
-that of r10 byte for byte, and r14 judges the build of r13.
+that of r10 byte for byte, and r14 judges the build of r13. From r15 on,
+the figures are those of the release 1.3 layout, the 1.2 layout with
+threshold twins swapped in. Its whole sign-off run failed only the record,
+which had no row yet.
