@@ -343,7 +343,9 @@ listed below with the test or run that covers each.
        98 alone and text notes only inside swapped cells
        (``make eco2-gds-layers``), and its failing case with a polygon
        added on another layer (``make eco2-gds-layers-fails``). LVS of the
-       release 1.3 sign-off run (run r16).
+       release 1.3 sign-off run (run r16). Run r15 found the cause in
+       detail: the LVT and SLVT layouts carry a second copy of some labels
+       at the same place, which the RVT layouts lack.
    * - 18
      - The plan left the choice of swaps to the resizer's power recovery.
        Because the flow's dont_use list bars SDF* and ICG*, it would leave
