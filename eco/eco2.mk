@@ -73,6 +73,7 @@ $(ECO2)/checks/twins_broken/failed: eco/vt_twins.py
 eco2-parasitics: $(call ECO2_SPEF,SS)
 
 $(call ECO2_SPEF,SS): $(ECO1_PNR)/6_final.def $(ECO1_PNR)/6_final.gds signoff/$(TOP)_eco1.toml
+	@mkdir -p $(ECO2)
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(THREADS) --only parasitics --out $(ECO2_SIGNOFF) \
 	    > $(ECO2)/signoff-parasitics.log 2>&1; status=$$?; tail -n 3 $(ECO2)/signoff-parasitics.log; \
 	    exit $$status
