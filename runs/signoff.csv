@@ -35,3 +35,21 @@ pensford_dpd_eco1,setup_slack_ns,0.059901
 pensford_dpd_eco1,synth_cells,75152
 pensford_dpd_eco1,timed_endpoints,78620
 pensford_dpd_eco1,wire_length_um,407174
+pensford_dpd_eco2,bench_carrier_change_cycles,176
+pensford_dpd_eco2,bench_forward_latency_cycles,16
+pensford_dpd_eco2,bench_update_cycles_per_branch,198
+pensford_dpd_eco2,bench_update_cycles_per_branch_interval_min,198
+pensford_dpd_eco2,cell_area_um2,12799.7
+pensford_dpd_eco2,core_area_um2,26094.7
+pensford_dpd_eco2,die_area_um2,26873.9
+pensford_dpd_eco2,excepted_endpoints,360
+pensford_dpd_eco2,exceptions,13
+pensford_dpd_eco2,forward_latency_spread_cycles,0
+pensford_dpd_eco2,hold_slack_ns,0.008722
+pensford_dpd_eco2,max_delays_ns,16
+pensford_dpd_eco2,period_ns,1
+pensford_dpd_eco2,power_mw,59.2013
+pensford_dpd_eco2,setup_slack_ns,0.021064
+pensford_dpd_eco2,synth_cells,75152
+pensford_dpd_eco2,timed_endpoints,78620
+pensford_dpd_eco2,wire_length_um,407174
