@@ -33,6 +33,8 @@ means that the stage did not produce the figure.
    r13  d3d701d         whole sign-off  +59.9   0       +8.7      --           0    12,800  ``r13_signoff.rst``
    r14  124ab04         release runs    +59.9   0       +8.7      --           0    12,800  ``r14_release.rst``
    r15  b26913b         swap sign-off   +21.1   0       +8.7      --           0    12,800  ``r15_swap.rst``
+   r16  e3f6fb3         whole sign-off  +21.1   0       +8.7      --           0    12,800  ``r16_signoff.rst``
+   r17  de4c93f         release runs    +21.1   0       +8.7      --           0    12,800  ``r17_release.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -54,4 +56,5 @@ count) and the record, which had no rows yet. The 1.1 layout of r13 is
 that of r10 byte for byte, and r14 judges the build of r13. From r15 on,
 the figures are those of the release 1.3 layout, the 1.2 layout with
 threshold twins swapped in. Its whole sign-off run failed only the record,
-which had no row yet.
+which had no row yet. The 1.3 layout of r16 is that of r15 byte for byte,
+and r17 judges the build of r16.
