@@ -58,10 +58,10 @@ two runs.
      - r14
      - Output clip flag OUT_CLIP, metal-only ECO on the spare cells
    * - 1.3
-     - (in progress)
-     -
-     -
-     -
+     - de4c93f
+     - e3f6fb3
+     - r16
+     - r17
      - Leakage recovery by threshold swap on the routed 1.2 layout
 
 The main figures of each release run are compared below. Slack, drop and
@@ -69,33 +69,40 @@ power are the sign-off command's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - 1.0, run r07
      - 1.1, run r11
      - 1.2, run r14
+     - 1.3, run r17
    * - Setup slack, SS
      - +57.9 ps
      - +59.9 ps
      - +59.9 ps
+     - +21.1 ps
    * - Hold slack, FF
      - +7.8 ps
+     - +8.7 ps
      - +8.7 ps
      - +8.7 ps
    * - Static drop, worst rail
      - 1.02% (7.2 mV)
      - 0.97% (6.8 mV, VDD)
      - 0.97% (6.8 mV, VDD)
+     - 0.97% (6.8 mV, VDD)
    * - Power at TT, workload
      - 60.6 mW
      - 60.1 mW
      - 60.1 mW
+     - 59.2 mW
    * - Die area
      - 27,598 um2
      - 26,874 um2
      - 26,874 um2
+     - 26,874 um2
    * - Router markers
+     - 0
      - 0
      - 0
      - 0
@@ -257,6 +264,135 @@ with run r12.
 5 Release 1.3
 =============
 
-Release 1.3 is a leakage recovery that swaps standard cells of the routed
-1.2 database for their same-footprint threshold-voltage twins and changes
-only the threshold implant masks.
+5.1 Sign-off
+------------
+
+Release 1.3 is commit de4c93f, which adds the record of run r16 to commit
+e3f6fb3. The commits between the two change documents alone. The closing
+run r16, ``make signoff`` from a fresh clone of e3f6fb3, rebuilt releases
+1.1 and 1.2, applied the threshold swap to the routed 1.2 database and
+ended in SIGNOFF PASS for the three sign-off configurations, with nothing
+pending. Every project check passed on the three layouts. Run r17,
+``signoff run --release`` of each configuration on that build, ended in the
+verdicts below.
+
+.. code-block:: text
+
+   SIGNOFF PASS pensford_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pensford_dpd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pensford_dpd_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+5.2 Change
+----------
+
+Release 1.3 cuts the leakage of the standard cells. Each cell whose paths
+have slack to spare takes its own master's twin of a higher threshold in
+place, from a fixed map of the kit's 212 twin sets (Pensford-DPD
+specification, section 14). The function, registers, pins, placement,
+wiring and clock tree are those of release 1.2, and the RTL, model and
+testbench are unchanged. The swap is a script on the routed 1.2 database,
+run by make as stages (``eco/eco2.mk``), and timed with the sign-off
+parasitics of that database, one corner a session.
+
+The swap took 25,064 of the 31,050 candidates, one threshold step at a
+time, as listed below by class and step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Step
+     - Flops
+     - Other logic
+     - Total
+   * - LVT to RVT
+     - 14,154
+     - 6,254
+     - 20,408
+   * - SLVT to LVT
+     - 0
+     - 3,542
+     - 3,542
+   * - SLVT to RVT (two steps)
+     - 0
+     - 1,114
+     - 1,114
+   * - Total
+     - 14,154
+     - 10,910
+     - 25,064
+
+The targets of the change are compared below with the figures of the
+closing run r16. Leakage comes from the project's leakage report, power,
+slack and drop from the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Target
+     - Limit
+     - Release 1.3, run r16
+   * - Standard-cell leakage at SS, 100 C
+     - <= 60% of release 1.2
+     - 30.9% (238.7 against 771.7 uW)
+   * - Standard-cell leakage at TT and FF
+     - none
+     - 24.2% and 25.9% of release 1.2
+   * - Power at TT, workload
+     - <= 60.1 mW
+     - 59.2 mW
+   * - Setup at SS, functional mode
+     - >= +20 ps
+     - +21.1 ps
+   * - Setup, shift mode
+     - >= 0
+     - +5,752 ps
+   * - Hold at FF, both modes
+     - >= release 1.2's +8.7 ps
+     - +8.7 ps (8.72 against 8.70)
+   * - Liberty against flat timing
+     - within 10 ps
+     - 0.90 ps SS, 0.51 TT, 0.48 FF
+   * - Static drop per rail
+     - <= 2%
+     - 0.97% VDD, 0.62% VSS
+   * - Clock insertion and skew
+     - <= 350 ps, <= 80 ps
+     - 277/209/171 ps, 45/34/29 ps
+   * - SLVT share of cells
+     - <= 28%
+     - 0.6% (6.3% in release 1.2)
+   * - Cells added, removed, moved
+     - 0
+     - 0, 0, 0
+   * - Nets rerouted
+     - 0
+     - 0
+   * - Cells resized
+     - recorded
+     - 25,064
+
+5.3 Masks and Views
+-------------------
+
+The changed masks are the SLVT implant (layer 97) and the LVT implant
+(layer 98). The mask order takes this list from
+``build/eco2/checks/gds_layers/changed_layers.txt``, which also notes the
+M1 pin texts that the RVT layouts of seven masters carry once where their
+LVT and SLVT layouts carry a second copy at the same place (1,861 copies
+inside 572 cells, run r15). The top replaces the GDS, the Liberty views of
+both modes at SS, TT and FF, the netlist and the SPEF, whose values are
+those of release 1.2. It keeps the SDC and the LEF abstract, its column,
+the pin table and the straps (Pensford-DPD integration notes, section 11).
+The scan chains are those of release 1.2.
+
+5.4 Proof
+---------
+
+The swapped netlist is proved equal to the resynthesis of the patched RTL
+by the sign-off command's equiv check (15,540 registers) and by the
+equivalence checker (Tools of the Pensford-DPD Flow, section 1). The
+sign-off command's rtl check proves the flag's next state and
+``reg_rdata[9:7]`` against the patched RTL, as for release 1.2. The first
+build is recorded with run r15.
