@@ -70,8 +70,15 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build and write
 # ------------------------------------------------------------------------------
 
+# A grade may ask for more effort or another goal (SYNTH_OPTIONS, as the
+# options of synthesize); the 1.0 GHz grade gives none
+set synth_options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+  set synth_options $::env(SYNTH_OPTIONS)
+}
+
 if {$mode eq "flat"} {
-  synthesize -stages $out_dir/stages
+  synthesize {*}$synth_options -stages $out_dir/stages
   write_netlist $out_dir/$top.v
   report_results                 > $out_dir/synth_results.txt
   report_estimate -path_count 4  > $out_dir/synth_estimate.txt

@@ -24,7 +24,7 @@ space       := $(subst ,, )
 # ------------------------------------------------------------------------------
 
 # $(call synthesize,MODE,OUT_DIR,LOG)
-synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(FUNC_SDC) $(TOP) \
+synthesize = SYNTH_OPTIONS="$(SYNTH_OPTIONS)" $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(FUNC_SDC) $(TOP) \
              $(NUM_BRANCHES) $(RTL_FILES) > $(3) 2>&1
 
 cells_by_unit = python3 tools/cells_by_unit.py
