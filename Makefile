@@ -13,14 +13,21 @@ STAMPS       := $(BUILD)/stamps
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
-SDC_FILES    := $(FUNC_SDC) $(wildcard constraints/*.tcl)
+# Constraint files that FUNC_SDC reads besides those below (a grade's own)
+FUNC_SDC_READS ?=
+SDC_FILES    := $(FUNC_SDC) $(FUNC_SDC_READS) $(wildcard constraints/*.tcl)
 FLOW_HOME    ?= /opt/orfs/flow
+# Options of synthesis and settings that flow/config.tcl reads last, for a
+# second grade (none for the 1.0 GHz grade)
+SYNTH_OPTIONS ?=
+FLOW_OVERLAY  ?=
 
 include tools/tools.mk
 include tools/handoff.mk
 
 export FLOW_HOME
 export FUNC_SDC
+export FLOW_OVERLAY
 export SHIFT_SDC
 export NETLIST      := $(SYNTH)/$(TOP).v
 export PNR_DIR      := $(PNR)
@@ -38,14 +45,15 @@ all: gds clocks slack picture routed-picture check
 # A stamp is rewritten only when the sums of its inputs change, so a stage
 # runs again on new content and never on a new date alone.
 STAMP_synth     := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
-STAMP_floorplan := $(NETLIST) flow/config.tcl flow/libraries.tcl flow/floorplan.tcl \
+STAMP_floorplan := $(NETLIST) flow/config.tcl $(FLOW_OVERLAY) flow/libraries.tcl flow/floorplan.tcl \
                    flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
-STAMP_place     := $(PNR)/1_floorplan.odb $(SDC_FILES) flow/config.tcl flow/spares.tcl \
-                   flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl
+STAMP_place     := $(PNR)/1_floorplan.odb $(SDC_FILES) flow/config.tcl $(FLOW_OVERLAY) flow/spares.tcl \
+                   flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/vt_report.tcl
 STAMP_timing    := $(PNR)/2_place.odb $(SDC_FILES) flow/timing.tcl
 STAMP_equivalence := $(PNR)/2_place.v $(SYNTH)/$(TOP).v $(RTL_FILES) $(EQ_INPUTS)
 STAMP_picture   := $(PNR)/2_place.def flow/picture.tcl
-LATE_FILES      := $(SDC_FILES) $(SHIFT_SDC) flow/config.tcl flow/corners.tcl flow/modes.tcl
+LATE_FILES      := $(SDC_FILES) $(SHIFT_SDC) flow/config.tcl $(FLOW_OVERLAY) flow/corners.tcl flow/modes.tcl \
+                   flow/vt_report.tcl
 STAMP_cts       := $(PNR)/2_place.odb $(LATE_FILES) flow/cts.tcl
 STAMP_route     := $(PNR)/3_cts.odb $(LATE_FILES) flow/route.tcl
 STAMP_finish    := $(PNR)/4_route.odb $(LATE_FILES) flow/finish.tcl
@@ -55,7 +63,8 @@ STAMP_routed_picture := $(PNR)/6_final.def flow/routed_picture.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "NUM_BRANCHES=$(NUM_BRANCHES)"; sha256sum $(STAMP_$*); } > $@.new
+	@{ echo "NUM_BRANCHES=$(NUM_BRANCHES)"; $(if $(SYNTH_OPTIONS),echo "SYNTH_OPTIONS=$(SYNTH_OPTIONS)";) \
+	   sha256sum $(STAMP_$*); } > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 FORCE:
@@ -401,3 +410,4 @@ clean:
 	    $(BUILD)/$(TOP)_place.png $(BUILD)/$(TOP)_routed.png
 include eco/eco1.mk
 include eco/eco2.mk
+include grade1200/grade.mk

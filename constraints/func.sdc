@@ -8,7 +8,12 @@ set constraints_dir [file dirname [file normalize [info script]]]
 # Clocks
 # ==================================================================
 
+# The 1.0 GHz grade; the 1.2 GHz grade's constraints set grade_core_period
+# and read this file
 set core_period 1000
+if {[info exists grade_core_period]} {
+  set core_period $grade_core_period
+}
 set apb_period  5000
 
 create_clock -name clk      -period $core_period [get_ports clk]

@@ -141,6 +141,25 @@ set scan_en_buffer    BUFx6f_ASAP7_75t_R
 set place_density     0.62
 
 # ------------------------------------------------------------------------------
+# Repair margins (ps) and global-route adjustment
+# ------------------------------------------------------------------------------
+
+set cts_setup_margin    45
+set cts_hold_margin     10
+set route_setup_margin  40
+set route_hold_margin   10
+set route_adjustment    0.25
+
+# ------------------------------------------------------------------------------
+# Threshold plan
+# ------------------------------------------------------------------------------
+
+# The specification's limit on SLVT cells, checked after each repair stage
+set slvt_max_share      0.28
+# Thresholds of the fill and decap masters
+set fill_vts            {L R SL}
+
+# ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
 
@@ -176,3 +195,11 @@ set ir_input_activity 0.1
 # Workload power at TT in the last whole sign-off run (r04)
 set ir_workload_mw    60.2
 set macro_watts       {fakeram7_64x28 0.6e-3 fakeram_256x64 2.0e-3}
+
+# ------------------------------------------------------------------------------
+# A second grade's settings, read last
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(FLOW_OVERLAY)] && $::env(FLOW_OVERLAY) ne ""} {
+  source $::env(FLOW_OVERLAY)
+}

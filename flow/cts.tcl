@@ -148,8 +148,8 @@ source [file join [file dirname [info script]] modes.tcl]
 # The SRAM inputs need 50 ps of hold by their Liberty, which is met here like
 # any other check, at both corners. The setup margin keeps the sign-off slack
 # of the frozen RTL's first routed pass (+39.3 ps at SS).
-set setup_margin 45
-set hold_margin  10
+set setup_margin $cts_setup_margin
+set hold_margin  $cts_hold_margin
 
 estimate_parasitics -placement
 repair_design
@@ -157,6 +157,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+source [file join [file dirname [info script]] vt_report.tcl]
+vt_report cts
 
 estimate_parasitics -placement
 report_clock_latency -clock clk

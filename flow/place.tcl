@@ -48,6 +48,9 @@ source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
 check_placement -verbose
 
+source [file join [file dirname [info script]] vt_report.tcl]
+vt_report place
+
 foreach supply {VDD VSS} {
   check_power_grid -net $supply
 }

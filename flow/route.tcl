@@ -13,8 +13,6 @@ set block [ord::get_db_block]
 # Global route
 # ------------------------------------------------------------------------------
 
-set route_adjustment 0.25
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/congestion.rpt -verbose
@@ -23,8 +21,8 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
-set setup_margin 40
-set hold_margin  10
+set setup_margin $route_setup_margin
+set hold_margin  $route_hold_margin
 
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -33,6 +31,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+source [file join [file dirname [info script]] vt_report.tcl]
+vt_report route
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -54,7 +55,7 @@ check_antennas -report_file $reports/antenna.txt
 
 # Fill goes in ahead of detailed routing, so the router sees its rails
 set fill_masters {}
-foreach vt {L R SL} {
+foreach vt $fill_vts {
   foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_masters ${master}_ASAP7_75t_$vt
   }

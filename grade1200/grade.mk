@@ -1,0 +1,56 @@
+# ==============================================================================
+# grade.mk : the 1.2 GHz grade, laid out afresh from the release 1.2 sources
+# ==============================================================================
+
+G12          := $(BUILD)/g1200
+G12_SRC      := $(G12)/src
+G12_PNR      := $(G12)/pnr
+G12_REPORTS  := $(G12_PNR)/reports
+G12_PERIOD   := 0.833
+G12_SDC      := constraints/func_1200.sdc
+G12_OVERLAY  := grade1200/flow.tcl
+# The most effort and the area goal: the trial's netlist needed 55.3% of the
+# frozen core, over the specification's 54.0% start
+G12_SYNTH    := -effort max -goal area
+# The grade's own cycle-exact RTL patches, applied after those of release 1.2
+G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
+G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
+
+.PHONY: g1200-src g1200-synth g1200-place g1200-trial g1200-layout
+
+# ------------------------------------------------------------------------------
+# Sources: release 1.2 (the eco/ patches) and the grade's patches
+# ------------------------------------------------------------------------------
+
+g1200-src: $(G12_SRC)/design.json
+
+$(G12_SRC)/design.json: $(ECO1_PATCHES) $(G12_PATCHES) $(ECO1_ORIGINAL) eco/design_paths.py \
+    grade1200/grade_design.py
+	@rm -rf $(G12_SRC) && mkdir -p $(G12_SRC)
+	cp -r rtl tb model tests $(G12_SRC)/
+	for patch in $(ECO1_PATCHES) $(G12_PATCHES); do \
+	    patch -d $(G12_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	python3 eco/design_paths.py --design design.json --prefix $(G12_SRC) --out $@.paths
+	python3 grade1200/grade_design.py --design $@.paths --period-ns $(G12_PERIOD) \
+	    --sdc $(G12_SDC) --out $@
+	rm $@.paths
+
+$(G12_RTL): $(G12_SRC)/design.json
+
+# ------------------------------------------------------------------------------
+# The flow's own rules in the grade's build folder
+# ------------------------------------------------------------------------------
+
+G12_MAKE = $(MAKE) --no-print-directory BUILD=$(G12) RTL_FILES="$(G12_RTL)" \
+           SYNTH_OPTIONS="$(G12_SYNTH)" FUNC_SDC=$(G12_SDC) FUNC_SDC_READS=constraints/func.sdc FLOW_OVERLAY=$(G12_OVERLAY) \
+           RESET_TB=$(G12_SRC)/tests/reset/reset_tb.sv SCAN_TB=$(G12_SRC)/tests/scan/scan_flush_tb.sv
+
+g1200-synth: $(G12_SRC)/design.json
+	$(G12_MAKE) synth
+
+g1200-place: $(G12_SRC)/design.json
+	$(G12_MAKE) place timing
+
+g1200-layout: $(G12_SRC)/design.json
+	$(G12_MAKE) gds
