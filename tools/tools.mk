@@ -27,6 +27,11 @@ space       := $(subst ,, )
 synthesize = SYNTH_OPTIONS="$(SYNTH_OPTIONS)" $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(FUNC_SDC) $(TOP) \
              $(NUM_BRANCHES) $(RTL_FILES) > $(3) 2>&1
 
+# The 1.2 GHz grade: the most effort and the area goal, since the trial's
+# netlist at the default options needed 55.3% of the frozen core, over the
+# specification's start of 54.0% (run r18)
+SYNTH_OPTIONS_1200 := -effort max -goal area
+
 cells_by_unit = python3 tools/cells_by_unit.py
 
 # ------------------------------------------------------------------------------
