@@ -9,9 +9,6 @@ G12_REPORTS  := $(G12_PNR)/reports
 G12_PERIOD   := 0.833
 G12_SDC      := constraints/func_1200.sdc
 G12_OVERLAY  := grade1200/flow.tcl
-# The most effort and the area goal: the trial's netlist needed 55.3% of the
-# frozen core, over the specification's 54.0% start
-G12_SYNTH    := -effort max -goal area
 # The grade's own cycle-exact RTL patches, applied after those of release 1.2
 G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
 G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
@@ -43,7 +40,7 @@ $(G12_RTL): $(G12_SRC)/design.json
 # ------------------------------------------------------------------------------
 
 G12_MAKE = $(MAKE) --no-print-directory BUILD=$(G12) RTL_FILES="$(G12_RTL)" \
-           SYNTH_OPTIONS="$(G12_SYNTH)" FUNC_SDC=$(G12_SDC) FUNC_SDC_READS=constraints/func.sdc FLOW_OVERLAY=$(G12_OVERLAY) \
+           SYNTH_OPTIONS="$(SYNTH_OPTIONS_1200)" FUNC_SDC=$(G12_SDC) FUNC_SDC_READS=constraints/func.sdc FLOW_OVERLAY=$(G12_OVERLAY) \
            RESET_TB=$(G12_SRC)/tests/reset/reset_tb.sv SCAN_TB=$(G12_SRC)/tests/scan/scan_flush_tb.sv
 
 g1200-synth: $(G12_SRC)/design.json
