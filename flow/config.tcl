@@ -156,8 +156,10 @@ set route_adjustment    0.25
 
 # The specification's limit on SLVT cells, checked after each repair stage
 set slvt_max_share      0.28
-# Thresholds of the fill and decap masters
+# Thresholds of the fill and decap masters that the filler placer may use,
+# and the one they all take afterwards (none: they keep the placer's choice)
 set fill_vts            {L R SL}
+set fill_final_vt       ""
 
 # ------------------------------------------------------------------------------
 # Spare cells

@@ -61,6 +61,23 @@ foreach vt $fill_vts {
   }
 }
 filler_placement $fill_masters
+
+# The filler placer matches each gap's implant to its neighbours, so a single
+# threshold fails where a gap meets another (DPL-0050). Where fill_final_vt
+# names one, the fill and decap cells take that threshold's twin afterwards:
+# the twins have the same outline and metal.
+if {$fill_final_vt ne ""} {
+  set fill_swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^((FILLER|DECAP)[^_]*_ASAP7_75t_)(L|R|SL)$} $master -> stem kind vt]
+        && $vt ne $fill_final_vt} {
+      $inst swapMaster [[ord::get_db] findMaster $stem$fill_final_vt]
+      incr fill_swapped
+    }
+  }
+  puts "fill: $fill_swapped fill and decap cells swapped to threshold $fill_final_vt"
+}
 global_connect
 check_placement -verbose
 

@@ -3,5 +3,7 @@
 # ==============================================================================
 
 # Fill and decap carry no timing and have no Liberty, so their leakage is not
-# modelled: the grade uses the RVT masters alone (specification, 1.2 GHz grade).
-set fill_vts {R}
+# modelled: the grade's are all RVT (specification, 1.2 GHz grade). The
+# filler placer takes all three thresholds, to match each gap's implant, and
+# the cells are swapped to their RVT twins after it.
+set fill_final_vt R

@@ -13,7 +13,7 @@ G12_OVERLAY  := grade1200/flow.tcl
 G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
 G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 
-.PHONY: g1200-src g1200-synth g1200-place g1200-trial g1200-layout
+.PHONY: g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails
 
 # ------------------------------------------------------------------------------
 # Sources: release 1.2 (the eco/ patches) and the grade's patches
@@ -51,3 +51,23 @@ g1200-place: $(G12_SRC)/design.json
 
 g1200-layout: $(G12_SRC)/design.json
 	$(G12_MAKE) gds
+
+# The project's clock and slack reports, one session a mode and corner, and
+# the routed picture
+g1200-reports: $(G12_SRC)/design.json
+	$(G12_MAKE) clocks slack routed-picture
+
+# The threshold report seen failing: the grade's placed database against a
+# limit of 5% SLVT must stop
+g1200-vt-fails: $(G12_SRC)/design.json
+	@mkdir -p $(G12)/checks/vt_broken
+	echo 'set slvt_max_share 0.05' > $(G12)/checks/vt_broken/limit.tcl
+	echo 'source flow/vt_report.tcl' > $(G12)/checks/vt_broken/run.tcl
+	echo 'read_db $$::env(PNR_DIR)/2_place.odb' >> $(G12)/checks/vt_broken/run.tcl
+	echo 'set reports $$::env(VT_BROKEN_DIR)' >> $(G12)/checks/vt_broken/run.tcl
+	echo 'source $$::env(VT_BROKEN_DIR)/limit.tcl' >> $(G12)/checks/vt_broken/run.tcl
+	echo 'vt_report place' >> $(G12)/checks/vt_broken/run.tcl
+	! PNR_DIR=$(G12_PNR) VT_BROKEN_DIR=$(G12)/checks/vt_broken \
+	    $(call route_step,$(G12)/checks/vt_broken/run.tcl,$(G12)/checks/vt_broken/run.log)
+	grep -q '^FAIL  SLVT .* limit 5.00%' $(G12)/checks/vt_broken/vt_place.txt
+	grep -q 'over the limit of 5.00%' $(G12)/checks/vt_broken/run.log
