@@ -274,14 +274,15 @@ $(BUILD)/$(TOP)_routed.png: $(STAMPS)/routed_picture.sum
 	$(call draw,flow/routed_picture.tcl,$(PNR)/logs/routed_picture.log)
 	$(call shrink,$(PNR)/reports/routed_full.png,$@)
 
-# The whole sign-off of releases 1.1, 1.2 and 1.3, alone on the machine:
-# each run takes about 30 minutes and up to 36 GB. The layouts, the views and
-# the project's own checks come first. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-signoff: all views handoff-checks array-check array-check-fails check-fails eco1-all eco2-all
+# The whole sign-off of releases 1.1, 1.2 and 1.3 and of the 1.2 GHz grade,
+# alone on the machine: each run takes about 30 minutes and up to 36 GB, so
+# the four run one after another. The layouts, the views and the project's
+# own checks come first. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: all views handoff-checks array-check array-check-fails check-fails eco1-all eco2-all g1200-all
 	$(signoff_run); status=$$?; \
 	$(call signoff_config,$(TOP)_eco1) || status=1; \
 	$(call signoff_config,$(TOP)_eco2) || status=1; \
+	$(call signoff_config,$(TOP)_1200) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -398,8 +399,8 @@ bench:
 # The test command of the README: model, testbench, the flow through
 # placement, equivalence, the early sign-off run and the layout check, then
 # the ECO's patched model and testbench, and the lock and design checks of
-# the threshold swap's configuration
-ci: model bench place timing equivalence early check check-fails eco1-ci eco2-ci
+# the threshold swap's and the 1.2 GHz grade's configurations
+ci: model bench place timing equivalence early check check-fails eco1-ci eco2-ci g1200-ci
 
 # ------------------------------------------------------------------------------
 # Housekeeping

@@ -13,7 +13,7 @@ G12_OVERLAY  := grade1200/flow.tcl
 G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
 G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 
-.PHONY: g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails
+.PHONY: g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails g1200-ci g1200-all
 
 # ------------------------------------------------------------------------------
 # Sources: release 1.2 (the eco/ patches) and the grade's patches
@@ -52,6 +52,9 @@ g1200-place: $(G12_SRC)/design.json
 g1200-layout: $(G12_SRC)/design.json
 	$(G12_MAKE) gds
 
+# The grade's layout, reports and threshold check, as make signoff needs them
+g1200-all: g1200-layout g1200-reports g1200-vt-fails
+
 # The project's clock and slack reports, one session a mode and corner, and
 # the routed picture
 g1200-reports: $(G12_SRC)/design.json
@@ -71,3 +74,9 @@ g1200-vt-fails: $(G12_SRC)/design.json
 	    $(call route_step,$(G12)/checks/vt_broken/run.tcl,$(G12)/checks/vt_broken/run.log)
 	grep -q '^FAIL  SLVT .* limit 5.00%' $(G12)/checks/vt_broken/vt_place.txt
 	grep -q 'over the limit of 5.00%' $(G12)/checks/vt_broken/run.log
+
+# The lock and design checks of the grade's configuration, for continuous
+# integration
+g1200-ci: $(G12_SRC)/design.json
+	$(SIGNOFF) run signoff/$(TOP)_1200.toml -j $(THREADS) --only lock,design \
+	    --out $(G12)/signoff-ci
