@@ -363,3 +363,78 @@ listed below with the test or run that covers each.
        eco2 sign-off configuration with cells_moved and nets_rerouted at 0
        (run r16). Leakage report by cell class before and after the swap
        (``make eco2-leakage``, run r15).
+
+5 1.2 GHz Grade
+===============
+
+The plan of the 1.2 GHz grade, a second implementation of the release 1.2
+function laid out afresh at a clk period of 833 ps, was reviewed the same
+way. Its findings are listed below with the test or run that covers each,
+and what is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 19
+     - The worst 1.0 GHz path (the back-substitution's second product,
+       +59.9 ps) runs through four full adders and 16 MAJx2 carry cells
+       that are SLVT already. At 833 ps it would be about -107 ps, which
+       thresholds can't close, while a count of cells on failing paths
+       against the SLVT budget would call it covered.
+     - High
+     - The trial reports, for each group of paths under the margin, its
+       slack against the delay in cells that are not SLVT yet, and the
+       slack with those swapped (measured). A group that thresholds can't
+       close goes to synthesis or to a cycle-exact RTL patch.
+     - Trial report (``scripts/trial_paths.tcl``, run r18): no failing
+       endpoint at placement; synthesis at 833 ps builds the product with
+       a wider carry network, at +15.0 ps, and every group under +41.65 ps
+       gains 6 to 138 ps from SLVT on its non-SLVT cells. Setup at SS in
+       the grade's sign-off run (run r19).
+   * - 20
+     - Reused as the grade's last stage, the 1.3 swap stops at its +21 ps
+       start guard when the grade routes at a few ps, and its hold floor is
+       release 1.2's. Nothing else holds SLVT to 28%.
+     - High
+     - Guards of the grade's own (specification section 15.3). The
+       threshold report after placement, clock tree and routing repair
+       stops each stage above 28%.
+     - Threshold report at the three repair stages on every build
+       (``flow/vt_report.tcl``; grade: 10.6%, 10.9%, 10.8%, run r19) and
+       its failing case at a 5% limit (``make g1200-vt-fails``). Open: the
+       grade's swap stage and its guards' failing cases are not built yet.
+   * - 21
+     - A 54% start allows 10,931 um2 of cells; a netlist 10% larger
+       stops the floorplan stage, and 1.1 itself routed with 2 derated
+       overflow edges.
+     - Medium
+     - Starting utilization at most 54.0%, area recovery in synthesis,
+       the 58% stop kept; a miss stands in the pending list.
+     - Floorplan report: 55.3% at the default synthesis options (run
+       r18), 54.4% with the most effort and the area goal (run r19),
+       listed as pending. Run r19 routed with 4 derated overflow edges
+       and none over the real tracks, against 1.1's 2.
+   * - 22
+     - A sign-off run takes up to 36 GB of 48 GB, so four configurations
+       can't run side by side, and the whole run takes about 3.5 hours.
+     - Medium
+     - The four runs go one after another; builds overlap only where
+       their peak memory was measured.
+     - Open: make signoff does not yet build the grade or run its
+       configuration; the grade's own sign-off run (run r19) ran alone
+       beside the 1.0 GHz rebuild.
+   * - 23
+     - At 833 ps, 32 clk cycles are 26.7 ns, under 6 apb_pclk (30 ns) and
+       under the rst_n path count (27.5 ns).
+     - Low
+     - The grade's rst_n minimum is 36 clk (6 apb_pclk), in the
+       specification, section 15.4.
+     - The locked testbench's reset runs at clk 0.833 ns, which hold the
+       reset for both counts, in the bench of the grade's sign-off run
+       (run r19).

@@ -423,3 +423,35 @@ The masks that differ from release 1.2 are the SLVT implant (layer 97) and
 the LVT implant (layer 98) alone (run r15). Every other mask of release 1.2
 is reused as it is. The scan chains, their lengths and polarities are
 those of release 1.2, so its scan patterns hold.
+
+12 1.2 GHz Grade
+----------------
+
+The 1.2 GHz grade is meant as a drop-in for the same column: the same pins,
+LEF abstract, M8 and M9 straps, register map, software and cycle schedule
+as release 1.2, laid out afresh for a clk period of 833 ps (Pensford-DPD
+specification, section 15). It is not released yet: its layout is routed
+and judged by the sign-off command (run r19), but its threshold swap, its
+hand-off views and the project's checks on its layout are still to come,
+and the LEF equality with release 1.1 is not yet shown. What differs for
+the top, as planned:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60
+
+   * - Item
+     - Difference from the 1.0 GHz grade
+   * - SDC
+     - clk period 833 ps in the functional mode; apb_pclk, shift mode,
+       uncertainty, derates and the outside port budgets in ps are the same
+   * - Reset
+     - rst_n held for at least 36 clk cycles (6 apb_pclk), where the 1.0 GHz
+       grade needs 32; a reset counted in clk alone must count 36
+   * - Liberty, power
+     - The grade's own views at SS, TT and FF in both modes, and its own
+       power at 833 ps; the SRAM allowances are 2.4 mW a store and 0.72 mW
+       a table
+   * - Insertion and skew
+     - At most 350 ps and 80 ps, as for the 1.0 GHz grade, so the top
+       balances either grade in the same column

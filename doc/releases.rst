@@ -396,3 +396,96 @@ equivalence checker (Tools of the Pensford-DPD Flow, section 1). The
 sign-off command's rtl check proves the flag's next state and
 ``reg_rdata[9:7]`` against the patched RTL, as for release 1.2. The first
 build is recorded with run r15.
+
+6 Known Weaknesses
+------------------
+
+The items below were left as they are in the 1.0 GHz grade, or rest on
+checks that are weaker than a full proof. The figures name the runs that
+made them.
+
+1. The sign-off command's RTL comparison rests on 20,000 random cycles for
+   1,830 of 47,150 compare points (registers of the back-substitution's
+   multipliers), as its note in run r10 says. It and the netlist comparison
+   are made with ``scan_en`` at 0. The equivalence job of CI treats unknown
+   values of the RTL as free to match and does not check the clock crossing
+   (Tools of the Pensford-DPD Flow, section 4).
+2. The ASAP7 DRC deck ran on 58 of the die's 286 windows and reports 40,638
+   markers in 14 rules that stock blocks also break, which the sign-off
+   command does not judge (run r10).
+3. The SRAMs have only a typical timing and power view, so paths at them,
+   the power and the static drop are estimates. The three SPEF files are
+   equal because the kit has one set of extraction rules.
+4. ``test_mode`` has no arc in either set of Liberty views, because both
+   modes hold it constant, and ``scan_en`` has none in the functional views,
+   which hold it at 0. The Liberty comparison cannot see an arc that is
+   missing from both the view and flat timing.
+5. Shift mode times ``scan_en`` against ``clk`` alone at the tester period.
+   A capture at speed (``scan_en`` falling, one ``clk`` pulse at 1 ns, then
+   ``scan_en`` rising) is not timed as a mode of its own. The functional
+   mode times the capture paths at 1 ns with ``scan_en`` at 0.
+6. The ``scan_en`` tree is up to 15 buffers deep. Its worst hold at FF,
+   +25.9 ps, is at the flop nearest the pin, padded with the tree's only
+   three hold buffers (run r09, the same layout as r10).
+7. The abstract blocks M8 and M9 over the whole outline, the supply pins
+   included. VDD has 17 of the 18 M8 strap positions of each instance,
+   because the eighteenth would lie outside the core at the north edge, and
+   that gap recurs in every instance of the column.
+8. The stores stand 0.024 um above the south core edge, where their M4 pins
+   meet the tracks, rather than on it.
+9. The project's static drop estimate matched the sign-off command within
+   0.6 mV on the r04 layout but differs by up to 2.2 mV on the r06 layout.
+   Only the sign-off figures are claimed.
+10. The project's endpoint and slack reports use the views' parasitics and
+    read the worst setup 4.0 ps under the sign-off command (55.9 against
+    59.9 ps, run r10). With the sign-off command's parasitics they agree to
+    0.1 ps.
+11. ``apb_penable`` is not read, because transfers start in the setup phase.
+    It is listed under ``[[allow]]`` with its reason.
+12. The testbench's walking pattern through one APB data bit catches its
+    mutant only with ``clk`` slowed, because the crossing's data is sampled
+    one apb_pclk edge after launch. A mutant that leaves PREADY out of the
+    APB reset survives a trial outside the sign-off command's set, because
+    PREADY is already 0 when the reset arrives. The workload figures of 198
+    cycles per branch include the capture stride that the testbench sets, so
+    they leave 2 cycles to the limit.
+13. Release 1.0 builds only from its own commit, c8eb99c, and was not
+    rebuilt after release 1.1.
+14. The ECO's sign-off configuration runs with four times the time-outs
+    (``patience = 4``). At the default the rtl check leaves ``reg_rdata[9]``
+    to its random cycles, as it does in release 1.1, and the change requires
+    every changed point proved (run r12). The rest of that check still rests
+    on random cycles for some 430 points of the multipliers.
+15. The flag's register is the spare flop ``spare_10_flop0``. The sign-off
+    command pairs it with ``u_regs.out_clip`` by behaviour, but the
+    equivalence checker finds no relation without the name, so its job
+    renames the flop in its own copy of the netlist (run r12). The ECO
+    netlist keeps the spare's name.
+16. The 1.1 layout against the patched RTL was seen to fail at the changed
+    points alone, ``reg_rdata[9:7]`` and the missing flag, in one run (r12).
+    Make does not repeat it.
+17. The testbench checks OUT_CLIP at chosen reads: the set edge of a clipping
+    beat in each component, clearing writes one cycle before, at and after
+    it, both resets, BYPASS at full scale and the workload. It predicts no
+    value of STATUS[7] at other reads, because saturating gains in some runs
+    can set it, and it measures the cycle in which a write lands once, in the
+    forward run. The sign-off command's 50 mutants fall outside the new
+    logic, so the project's own 14 mutants of it (``eco/mutants``) stand in,
+    each caught by the runs listed in the record of run r13.
+18. The project's static drop estimate and endpoint report were not rerun on
+    the ECO layouts of releases 1.2 and 1.3. The sign-off figures stand for
+    them.
+19. The threshold swap leaves fill and decap cells at the threshold the flow
+    gave them (LVT and SLVT among them), because they have no Liberty view
+    and so no modelled leakage; their real gate leakage is not estimated.
+20. The project's leakage report takes the pin states from the functional
+    clocks and the default input activity, and reads the 1.2 layout's
+    standard cells at TT 11% under the sign-off command, which weights them
+    by the workload (93.1 against 105.1 uW, run r15). Its ratios before and
+    after compare like with like. The SRAMs' leakage has a typical view only.
+21. The swap holds setup at SS to +21 ps in its own timer, which reads
+    0.06 ps under the sign-off command (21.00 against 21.06 ps, run r15), so
+    the release keeps about 1 ps over the specification's guard of +20 ps.
+    Paths that the swap slowed have that margin and no more.
+22. The equivalence checker still needs the flag's spare flop under the
+    register's name in its copy of the netlist, as for release 1.2.

@@ -1344,3 +1344,85 @@ a second copy of some M1 pin labels (text on 19/251) at the same place,
 which the RVT layout does not, so a swap to RVT removes those copies. The
 names and places of the labels are the same in all three. The abstract is
 that of release 1.1.
+
+15 1.2 GHz Grade
+================
+
+15.1 What Stays and What Differs
+--------------------------------
+
+The 1.2 GHz grade is a second implementation of the release 1.2 function
+(OUT_CLIP, ID 0x50440204), synthesized and laid out afresh from the release
+1.2 sources at a clk period of 833 ps (1.2005 GHz; 833 ps is stricter than
+5/6 ns). Pins, outline, LEF abstract, column grid, register map, software
+and cycle schedule are those of release 1.2: latency 16, an update in at
+most 200 cycles a branch, and the carrier change of section 7.3. apb_pclk
+(5 ns), scan shift (10 ns), uncertainty (30 ps setup, 8 ps hold), derates
+(5%) and the outside port budgets in ps (450, 550, 500 ps and 2.5 ns) are
+those of the 1.0 GHz grade. The grade's functional constraints set the
+period and read the 1.0 GHz text, so that the two cannot drift apart. The
+1.0 GHz grade (releases 1.1, 1.2 and 1.3) stays as it is.
+
+15.2 Closure Plan
+-----------------
+
+The steps are taken in order of cost, each only where the one before does
+not close the grade.
+
+1. Synthesis at 833 ps. The synthesis tool chooses the form of each adder
+   and product from the clock, so at 833 ps it builds the sums that limit
+   the 1.0 GHz grade (the back-substitution's second product among them)
+   with wider carry networks of its own accord. The starting utilization
+   is held at 54.0% of the frozen core (10,931 um2 of cells beside
+   3,160 um2 of macros), as release 1.1 started at 53.9%; speed comes from
+   structure and threshold, not from upsizing at synthesis, and the
+   synthesis takes its most effort with the area goal, which trades the
+   time to spare for area. The 58% floorplan stop stays.
+2. A threshold plan. SLVT is placed where slack needs it, and is held to
+   the 28% of section 11.7: the threshold report runs after placement
+   repair, clock tree repair and routing repair, and each stage stops
+   above 28%. Fill and decap cells, which carry no timing and whose
+   leakage is not modelled, are RVT: the filler placer matches each gap's
+   implant to its neighbours, so it places over all three thresholds and
+   the cells then take their RVT twins, which have the same outline and
+   metal.
+3. The floorplan of section 11 first. Macros or the lower grid move only
+   where a report shows a path across them.
+4. An RTL change only for a named failing path that steps 1 to 3 can't
+   close: a cycle-exact restructure inside a stage, as a patch of the
+   grade's own applied to its copy of the sources, never to the 1.0 GHz
+   sources. Every port and register-file event keeps its cycle, and the
+   model and the locked testbench pass on it at 1.0 and 0.833 ns.
+5. Detailed routing starts only with setup within about 5% of the period
+   and no global-route overflow over the real tracks.
+
+15.3 Threshold Swap of the Grade
+--------------------------------
+
+After routing, the threshold swap of section 14 runs as the grade's last
+stage, with guards of its own. Setup at SS in the functional mode keeps at
+least the grade's routed figure or +10 ps, whichever is lower, plus the
+measured difference between the swap's timer and sign-off's: a grade that
+routes at a few picoseconds can't keep the 1.0 GHz grade's +20 ps, and the
++10 ps leave room for a later metal change. Hold floors are the grade's own
+routed figures at each corner, since the top's flat timing reads hold
+inside a block a few picoseconds worse than the block alone.
+
+15.4 Interfaces and Resets
+--------------------------
+
+Inside the block the port paths keep 383 ps (fwd_in), 283 ps (fb_in) and
+333 ps (fwd_out) before uncertainty, which a register at the pin meets. The
+registers on port paths lie within 41.65 ps (5% of the period) of the mean
+clock arrival. Insertion delay is at most 350 ps and skew at most 80 ps at
+SS, TT and FF, as in section 11.6, so the top can balance either grade in
+the same column.
+
+A two-flop synchronizer on clk gets one 833 ps period to settle, less the
+first stage's clock-to-output and the second stage's setup.
+
+At 833 ps, 32 clk cycles are 26.7 ns: less than the 6 apb_pclk cycles
+(30 ns) that rst_n must also cover, and less than the rst_n path count of
+section 9.2 (3 clk + 5 apb_pclk, 27.5 ns). The grade's rst_n minimum is
+therefore 36 clk cycles (6 apb_pclk); a reset counted in clk alone must
+count 36.

@@ -35,6 +35,8 @@ means that the stage did not produce the figure.
    r15  b26913b         swap sign-off   +21.1   0       +8.7      --           0    12,800  ``r15_swap.rst``
    r16  e3f6fb3         whole sign-off  +21.1   0       +8.7      --           0    12,800  ``r16_signoff.rst``
    r17  de4c93f         release runs    +21.1   0       +8.7      --           0    12,800  ``r17_release.rst``
+   r18  8328560         placement       +10.6   0       --        --           --   11,263  ``r18_trial_1200.rst``
+   r19  dbb424a         whole sign-off  +54.0   0       +8.4      4 (derated)  0    12,957  ``r19_g1200_first_route.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -58,3 +60,9 @@ the figures are those of the release 1.3 layout, the 1.2 layout with
 threshold twins swapped in. Its whole sign-off run failed only the record,
 which had no row yet. The 1.3 layout of r16 is that of r15 byte for byte,
 and r17 judges the build of r16.
+
+Runs r18 and r19 are of the 1.2 GHz grade, timed at a clk period of
+833 ps. The r18 figures are at placement with ideal clocks, its area the
+floorplan stage's cell area at the default synthesis options. Run r19's
+whole sign-off run failed the testbench's runs at 0.833 ns and the checks
+that rest on them (its record gives why), and is no release.
