@@ -13,7 +13,7 @@ G12_OVERLAY  := grade1200/flow.tcl
 G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
 G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 
-.PHONY: g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails g1200-ci g1200-all
+.PHONY: g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails g1200-ci g1200-all g1200-trial
 
 # ------------------------------------------------------------------------------
 # Sources: release 1.2 (the eco/ patches) and the grade's patches
@@ -80,3 +80,12 @@ g1200-vt-fails: $(G12_SRC)/design.json
 g1200-ci: $(G12_SRC)/design.json
 	$(SIGNOFF) run signoff/$(TOP)_1200.toml -j $(THREADS) --only lock,design \
 	    --out $(G12)/signoff-ci
+
+# The trial report at placement with ideal clocks: each path group under 5%
+# of the period, and what SLVT on its cells would give (run r18)
+g1200-trial: $(G12_SRC)/design.json
+	$(G12_MAKE) place
+	PNR_DIR=$(G12_PNR) NETLIST=$(G12)/synth/$(TOP).v FUNC_SDC=$(G12_SDC) TRIAL_TWINS=eco/vt_twins.tsv \
+	TRIAL_MARGIN=41.65 TRIAL_REPORT=$(G12_REPORTS)/trial_paths.txt \
+	    $(call route_step,scripts/trial_paths.tcl,$(G12_PNR)/logs/trial_paths.log)
+	cat $(G12_REPORTS)/trial_paths.txt

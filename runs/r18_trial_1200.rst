@@ -123,3 +123,16 @@ effort; the 13 um2 are not worth a second kind of estimate in the script.
 With the kept options the floorplan stage measures 11,028.5 um2 of cells,
 54.4% of the frozen core: 97.5 um2 over the specification's 54.0%, which
 stands in the pending list. The 58% stop is far off.
+
+4 Trial Report on the Kept Netlist
+----------------------------------
+
+``make g1200-trial`` on the netlist of the kept options (the layout of run
+r19 at placement) reads 79,567 cells (SLVT 10.6%), worst setup -4.9 ps with
+2 failing endpoints, both in ``u_qr`` (``phase_y[0][25]``), and 230
+endpoints under +41.65 ps. The failing group's worst path has 356.9 ps in
+seven cells that are not SLVT, and reaches +59.0 ps with them swapped. All
+non-SLVT cells on the 230 paths, swapped together, take the SLVT share to
+11.6% and the worst slack to +17.2 ps. The smaller netlist gave up some
+15 ps at placement for its 2.1% of area, all of it within what thresholds
+close; the clock tree and routing repair of run r19 closed it.
