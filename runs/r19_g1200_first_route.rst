@@ -85,7 +85,8 @@ sign-off command's worst figures; the project's own reports on the flow's
 extraction read +45.3 and +9.1 ps), power 72.6 mW at TT on the workload (release 1.3: 59.2 mW), cell
 area 12,957 um2, 75,389 synthesized cells, update 197 cycles a branch,
 forward latency 16 with no spread, carrier change 176 cycles in the bench's
-change run. The rtl check rests on random cycles for 435 of 47,153 compare
+change run. Static drop from the run's ir logs: 8.1 mV (1.16%) on VDD and
+6.0 mV (0.86%) on VSS, against 0.97% and 0.62% at 1.0 GHz. The rtl check rests on random cycles for 435 of 47,153 compare
 points, as in release 1.2.
 
 Timing, electrical rules, clocks, drop, DRC and LVS pass at 833 ps on the
