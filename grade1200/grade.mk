@@ -11,6 +11,9 @@ G12_SDC      := constraints/func_1200.sdc
 G12_OVERLAY  := grade1200/flow.tcl
 # The grade's own cycle-exact RTL patches, applied after those of release 1.2
 G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
+# The grade's testbench patch, applied last (its hunks name the cases that
+# asked for them)
+G12_TB_PATCH := grade1200/tb.patch
 G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 
 .PHONY: g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails g1200-ci g1200-all g1200-trial
@@ -21,11 +24,11 @@ G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 
 g1200-src: $(G12_SRC)/design.json
 
-$(G12_SRC)/design.json: $(ECO1_PATCHES) $(G12_PATCHES) $(ECO1_ORIGINAL) eco/design_paths.py \
+$(G12_SRC)/design.json: $(ECO1_PATCHES) $(G12_PATCHES) $(G12_TB_PATCH) $(ECO1_ORIGINAL) eco/design_paths.py \
     grade1200/grade_design.py
 	@rm -rf $(G12_SRC) && mkdir -p $(G12_SRC)
 	cp -r rtl tb model tests $(G12_SRC)/
-	for patch in $(ECO1_PATCHES) $(G12_PATCHES); do \
+	for patch in $(ECO1_PATCHES) $(G12_PATCHES) $(G12_TB_PATCH); do \
 	    patch -d $(G12_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
 	python3 eco/design_paths.py --design design.json --prefix $(G12_SRC) --out $@.paths
