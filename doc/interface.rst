@@ -698,3 +698,12 @@ must accept either result.
      - The bit stays set
    * - Access during a reset or in the first cycle after it
      - Section 11
+
+A 64-bit store word is read as two APB accesses, and each access can see the
+word before or after an update's write-back. A word read during an update can
+therefore pair one half of a fold state with the other half of the next
+state. With the low half read first, the low half never comes from a later
+state than the high half. Software that needs one whole state reads the store
+while no update runs. It clears ADAPT, waits until the pending captures have
+passed (3 x (FB_DELAY + 16) + 200 cycles are enough) and STATUS reads
+UPDATE_BUSY = 0, and then reads the words.
