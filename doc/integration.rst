@@ -49,9 +49,10 @@ routed database that the closing sign-off run judged.
      - Constraints of the block in functional mode and in shift mode
 
 Both sets of Liberty models are compared with the timing of the full
-netlist at each corner, and every arc is within 10 ps. The figures are in
-the README. The scan data arcs (``scan_in`` setup and hold, ``scan_out``
-clock to output) are in both sets with the same values. The shift models
+netlist at each corner, and every arc is within 10 ps. The figures of
+release 1.3 are in the Pensford-DPD release notes, section 5.2. The scan
+data arcs (``scan_in`` setup and hold, ``scan_out`` clock to output) are in
+both sets with the same values. The shift models
 add hold arcs and move the setup arcs of ``rst_n`` and ``apb_presetn`` by
 up to 4.5 ps, because ``test_mode`` bypasses the reset synchronizers.
 ``test_mode`` has no arc in either set, because both modes hold it

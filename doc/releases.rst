@@ -160,6 +160,23 @@ it assembles the column of eight, and no RTL.
   pins and M8 straps of eight abutted instances lie on one grid. The array
   check finds them there and fails on the 1.0 outline.
 
+3.3 Build
+---------
+
+``make all`` builds the release 1.1 layout to GDS with its clock and slack
+reports and pictures, and ``make ir`` the project's static drop estimate
+with maps of drop and power density (``IR_STAGE`` picks the database).
+``make views`` builds the hand-off views of the Pensford-DPD integration
+notes, section 2, under ``build/views``. ``make handoff-checks`` runs the
+project's own checks on them: the scan flush of all 16 chains, the
+four-state reset simulation of the RTL and the netlist, and the Liberty
+views against flat timing in both modes, each seen failing once. ``make
+array-check`` compares the abstract with the GDS and abuts eight abstracts
+in a column (every signal pin on one M4 track grid, every M8 supply pin on
+one pitch). ``make endpoints`` gives the ten worst setup and hold endpoints
+of each mode at SS and FF, and ``make pin-table`` and ``make
+scan-enable-table`` write the generated tables of the integration notes.
+
 4 Release 1.2
 =============
 
@@ -261,6 +278,19 @@ sign-off command's rtl check proves the flag's next state and
 ``reg_rdata[9:7]`` against the patched RTL. The first builds are recorded
 with run r12.
 
+4.5 Build
+---------
+
+``make eco1`` applies the patches of ``eco/`` to a copy of the RTL,
+testbench, model and tests (``build/eco1/src``), resynthesizes the patched
+RTL and runs the ECO on the routed 1.1 database (``build/eco1/pnr``). It
+then builds the ECO layout's views, project checks, clock, slack and own
+path reports, its equivalence with the patched RTL and its picture. ``make
+eco1-all`` adds the patched model's tests, the 14 mutants of the new logic,
+the comparison of the 1.1 and 1.2 GDS mask by mask, the abstract against
+that of 1.1 and the layout check with the used spares, each with its
+failing case.
+
 5 Release 1.3
 =============
 
@@ -321,6 +351,12 @@ time, as listed below by class and step.
      - 14,154
      - 10,910
      - 25,064
+
+The threshold of each cell after the swap is drawn below (SLVT red, LVT
+yellow, RVT blue).
+
+.. image:: ../runs/pictures/r15_thresholds.png
+   :width: 480
 
 The targets of the change are compared below with the figures of the
 closing run r16. Leakage comes from the project's leakage report, power,
@@ -397,8 +433,85 @@ sign-off command's rtl check proves the flag's next state and
 ``reg_rdata[9:7]`` against the patched RTL, as for release 1.2. The first
 build is recorded with run r15.
 
+5.5 Targets of the Specification
+--------------------------------
+
+The other targets of the specification are compared below with the figures
+of the release 1.3 layout in the closing run r16, from the sign-off command
+on the swap's configuration. Releases 1.1 and 1.2 measured them in runs r10
+and r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 34 12
+
+   * - Target
+     - Limit
+     - Release 1.3
+     - Run
+   * - Forward latency, every run
+     - <= 20, identical
+     - 16, spread 0
+     - r16
+   * - Update cycles per branch, workload
+     - <= 200
+     - 198 at SOLVE_INTERVAL = 8
+     - r16
+   * - Carrier change to live model
+     - <= 2,000 cycles
+     - 558 cycles (worst run)
+     - r16
+   * - Outline (frozen)
+     - die <= 27,600 um2, 2.5:1
+     - 259.200 x 103.680 um, 26,874 um2
+     - r16
+   * - Column of eight on one grid
+     - M4 tracks, M8 pitch
+     - abstract equal to 1.1's
+     - r16
+   * - Pin sides and bit offsets
+     - west in, east out
+     - 41 of 41 layout checks pass
+     - r16
+   * - Signal routing layers
+     - M1 to M7
+     - M2 to M7 (M8, M9 supply)
+     - r16
+   * - Scan chains
+     - 16, every flop
+     - 16 flushed, 15,536 flops
+     - r16
+   * - Placed cells
+     - about 50,000 (planned)
+     - 82,649 routed, K = 4
+     - r01, r16
+   * - Router markers
+     - none
+     - 0
+     - r16
+
+The planned size of 50,000 cells is corrected to the measured count,
+because K = 4 is the smallest branch count allowed (run r01). The setup and
+hold guards of release 1.3 and their reasons are given in the Pensford-DPD
+specification, section 14.3. The Liberty figure of section 5.2 is the worst
+of the functional and the shift-mode views, and the clock figures there
+come from the project's clock report over every clock sink.
+
+5.6 Build
+---------
+
+``make eco2`` runs release 1.3 on the routed 1.2 database (``build/eco2``).
+It extracts the sign-off parasitics of the 1.2 layout, swaps the thresholds
+and checks the swap in both modes at SS, TT and FF, and builds the swapped
+database with its views and project checks, clock and slack reports,
+equivalence with the patched RTL, the threshold maps of 1.2 and 1.3 and the
+leakage report of both by class at SS, TT and FF. ``make eco2-all`` adds the
+footprint check, the comparison of the 1.2 and 1.3 GDS polygon by polygon
+on every layer, the abstract against that of 1.1, the layout check, the
+twin map against the kit and the swap's guards, each with its failing case.
+
 6 Known Weaknesses
-------------------
+==================
 
 The items below were left as they are in the 1.0 GHz grade, or rest on
 checks that are weaker than a full proof. The figures name the runs that
