@@ -14,8 +14,8 @@ APB on the west edge. The ports and registers are given in the Pensford-DPD
 interface document, and the floorplan and clock structure in the Pensford-DPD
 specification, section 11. Every figure below names the run that measured
 it. The runs are listed in the project's run table. Sections 2 to 9 give
-release 1.1, section 10 what release 1.2 changes and section 11 what
-release 1.3 changes.
+release 1.1, section 10 what release 1.2 changes, section 11 what
+release 1.3 changes and section 12 what the 1.2 GHz grade changes.
 
 2 Views
 =======
@@ -426,16 +426,21 @@ is reused as it is. The scan chains, their lengths and polarities are
 those of release 1.2, so its scan patterns hold.
 
 12 1.2 GHz Grade
-----------------
+================
 
-The 1.2 GHz grade is meant as a drop-in for the same column: the same pins,
-LEF abstract, M8 and M9 straps, register map, software and cycle schedule
-as release 1.2, laid out afresh for a clk period of 833 ps (Pensford-DPD
-specification, section 15). It is not released yet: its layout is routed
-and judged by the sign-off command (run r19), but its threshold swap, its
-hand-off views and the project's checks on its layout are still to come,
-and the LEF equality with release 1.1 is not yet shown. What differs for
-the top, as planned:
+The 1.2 GHz grade, release 1.4, is a drop-in for the same column. It has
+the pins, LEF abstract, M8 and M9 straps, register map, software and cycle
+schedule of release 1.2, and is laid out afresh for a clk period of 833 ps
+(Pensford-DPD specification, section 15). Its clock insertion delay and
+skew are held to the limits of section 6 (350 ps and 80 ps), so the top
+balances either grade in the same column.
+
+The grade is not released yet. Its layout is routed and judged by the
+sign-off command (run r19), but its threshold swap, its hand-off views and
+the project's checks on its layout are still to come, and the LEF equality
+with release 1.1 is not yet shown.
+
+The items that differ for the top are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -444,15 +449,15 @@ the top, as planned:
    * - Item
      - Difference from the 1.0 GHz grade
    * - SDC
-     - clk period 833 ps in the functional mode; apb_pclk, shift mode,
-       uncertainty, derates and the outside port budgets in ps are the same
+     - clk period 833 ps in the functional mode. apb_pclk, shift mode,
+       uncertainty, derates and the outside port budgets in ps are the
+       same.
    * - Reset
-     - rst_n held for at least 36 clk cycles (6 apb_pclk), where the 1.0 GHz
-       grade needs 32; a reset counted in clk alone must count 36
-   * - Liberty, power
-     - The grade's own views at SS, TT and FF in both modes, and its own
-       power at 833 ps; the SRAM allowances are 2.4 mW a store and 0.72 mW
-       a table
-   * - Insertion and skew
-     - At most 350 ps and 80 ps, as for the 1.0 GHz grade, so the top
-       balances either grade in the same column
+     - ``rst_n`` held for at least 36 clk cycles and 6 apb_pclk cycles,
+       where the 1.0 GHz grade needs 32 clk cycles. A reset counted in clk
+       alone must count 36.
+   * - Liberty
+     - The grade's own views at SS, TT and FF in both modes
+   * - Power
+     - The grade's own power at 833 ps, with SRAM allowances of 2.4 mW a
+       store and 0.72 mW a table
