@@ -37,6 +37,7 @@ means that the stage did not produce the figure.
    r17  de4c93f         release runs    +21.1   0       +8.7      --           0    12,800  ``r17_release.rst``
    r18  8328560         placement       +10.6   0       --        --           --   11,263  ``r18_trial_1200.rst``
    r19  dbb424a         whole sign-off  +54.0   0       +8.4      4 (derated)  0    12,957  ``r19_g1200_first_route.rst``
+   r21  f83d53a         testbench runs  --      --      --        --           --   --      ``r21_g1200_testbench.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -65,4 +66,5 @@ Runs r18 and r19 are of the 1.2 GHz grade, timed at a clk period of
 833 ps. The r18 figures are at placement with ideal clocks, its area the
 floorplan stage's cell area at the default synthesis options. Run r19's
 whole sign-off run failed the testbench's runs at 0.833 ns and the checks
-that rest on them (its record gives why), and is no release.
+that rest on them (its record gives why), and is no release. Run r21 ran
+the grade's testbench, with its patch, on the layout of r19.
