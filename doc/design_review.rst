@@ -426,9 +426,9 @@ and what is still open.
      - Medium
      - The four runs go one after another; builds overlap only where
        their peak memory was measured.
-     - Open: make signoff does not yet build the grade or run its
-       configuration; the grade's own sign-off run (run r19) ran alone
-       beside the 1.0 GHz rebuild.
+     - make signoff builds the four layouts and runs the four
+       configurations one after another. Its whole time from a fresh
+       clone is not measured yet.
    * - 23
      - At 833 ps, 32 clk cycles are 26.7 ns, under 6 apb_pclk (30 ns) and
        under the rst_n path count (27.5 ns).
@@ -438,3 +438,41 @@ and what is still open.
      - The locked testbench's reset runs at clk 0.833 ns, which hold the
        reset for both counts, in the bench of the grade's sign-off run
        (run r19).
+   * - 24
+     - The release 1.2 tests' timed access plans its APB setup phase five
+       clk edges after a falling apb_pclk edge. At 833 ps an apb_pclk
+       period holds six clk periods, so the forward run fails ("access set
+       up at edge 297091, planned 297090"), and coverage and mutants can't
+       run.
+     - High
+     - The grade's testbench patch counts the clk edges of a planned
+       access from the run's two periods. At 1.0 ns it plans the same
+       edges.
+     - Forward run at 833 ps passes; all 12 configured runs give the same
+       log at 1.0 ns with and without the patch (run r21). The search
+       for other fixed ratios found the watchdog, which the patch now
+       takes as a time, and the workload run's poll-measured update time,
+       which is not changed and misses (202 cycles per branch against
+       200, pending; run r21).
+   * - 25
+     - apb_collide seed 8 at 833 ps reads store word 15 as
+       0000ffad3fffff27, neither the state after 5 folds nor after 6. The
+       testbench compares a word read as two APB accesses with one fold
+       state, while each access may see the word before or after a write.
+     - High
+     - Word traced: low half from the state after 5 folds, high half from
+       the state after 6, a pair that the interface allows. The grade's
+       check takes each half from the state before or after the running
+       fold, the low half never from a later state. The interface says how
+       software reads a whole state (section 12).
+     - apb_collide seeds 1 to 8 pass at 833 ps and 1.0 ns; the check seen
+       failing on a reversed pair (run r21). The mutant run of the grade
+       waits for the workload run (pending).
+   * - 26
+     - The testbench rounds half the period to whole picoseconds, so a
+       0.833 ns run clocks at 834 ps while the records say 833.
+     - Low
+     - The grade's clock runs 417 ps low and 416 ps high, and the opening
+       line prints the period from that.
+     - Opening line "clk period 0.833 ns" in every run of the grade (run
+       r21).
