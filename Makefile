@@ -33,7 +33,7 @@ export NETLIST      := $(SYNTH)/$(TOP).v
 export PNR_DIR      := $(PNR)
 
 .PHONY: all synth units floorplan place timing cts route finish gds clocks slack endpoints ir \
-        equivalence check check-fails pin-table scan-enable-table early picture routed-picture signoff model bench ci clean FORCE
+        equivalence check check-fails pin-table scan-enable-table early picture routed-picture signoff model bench ci ci-releases clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds clocks slack picture routed-picture check
@@ -398,9 +398,13 @@ bench:
 
 # The test command of the README: model, testbench, the flow through
 # placement, equivalence, the early sign-off run and the layout check, then
-# the ECO's patched model and testbench, and the lock and design checks of
-# the threshold swap's and the 1.2 GHz grade's configurations
-ci: model bench place timing equivalence early check check-fails eco1-ci eco2-ci g1200-ci
+# the ECO's patched model and testbench and the lock and design checks of the
+# threshold swap. The 1.2 GHz grade's testbench, placement and early run go
+# beside them, two jobs at a time, to keep CI within 20 minutes.
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-releases g1200-ci
+
+ci-releases: model bench place timing equivalence early check check-fails eco1-ci eco2-ci
 
 # ------------------------------------------------------------------------------
 # Housekeeping

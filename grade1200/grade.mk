@@ -78,11 +78,14 @@ g1200-vt-fails: $(G12_SRC)/design.json
 	grep -q '^FAIL  SLVT .* limit 5.00%' $(G12)/checks/vt_broken/vt_place.txt
 	grep -q 'over the limit of 5.00%' $(G12)/checks/vt_broken/run.log
 
-# The lock and design checks of the grade's configuration, for continuous
-# integration
+# The grade's model-free checks for continuous integration: lock, design and
+# testbench, then the early sign-off run on its placed netlist
 g1200-ci: $(G12_SRC)/design.json
-	$(SIGNOFF) run signoff/$(TOP)_1200.toml -j $(THREADS) --only lock,design \
+	$(SIGNOFF) run signoff/$(TOP)_1200.toml -j $(THREADS) --only $(BENCH_CHECKS) \
 	    --out $(G12)/signoff-ci
+	$(G12_MAKE) place
+	$(SIGNOFF) run signoff/$(TOP)_1200.toml -j $(THREADS) --early $(G12_PNR)/2_place.def \
+	    --out $(G12)/signoff-early
 
 # The trial report at placement with ideal clocks: each path group under 5%
 # of the period, and what SLVT on its cells would give (run r18)
