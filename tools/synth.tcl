@@ -77,6 +77,14 @@ if {[info exists ::env(SYNTH_OPTIONS)]} {
   set synth_options $::env(SYNTH_OPTIONS)
 }
 
+# -figures {name value ..} in the options goes to the layout estimate, not to
+# synthesize
+set figures_at [lsearch -exact $synth_options -figures]
+if {$figures_at >= 0} {
+  set_layout_estimate -figures [lindex $synth_options $figures_at+1]
+  set synth_options [lreplace $synth_options $figures_at $figures_at+1]
+}
+
 if {$mode eq "flat"} {
   synthesize {*}$synth_options -stages $out_dir/stages
   write_netlist $out_dir/$top.v

@@ -29,8 +29,11 @@ synthesize = SYNTH_OPTIONS="$(SYNTH_OPTIONS)" $(SYNTHESIS) tools/synth.tcl $(1) 
 
 # The 1.2 GHz grade: the most effort and the area goal, since the trial's
 # netlist at the default options needed 55.3% of the frozen core, over the
-# specification's start of 54.0% (run r18)
-SYNTH_OPTIONS_1200 := -effort max -goal area
+# specification's start of 54.0% (run r18). The estimate's leak price drops
+# from 0.04 to 0.01 so that the branch products take SLVT twins rather than
+# wider carry networks, and its pin price from 0.25 to 0, which lets the
+# flop outputs' inverters merge into AOI and OAI cells (run r20).
+SYNTH_OPTIONS_1200 := -effort max -goal area -figures {leak_price 0.01 pin_price 0}
 
 cells_by_unit = python3 tools/cells_by_unit.py
 
