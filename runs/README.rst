@@ -37,6 +37,7 @@ means that the stage did not produce the figure.
    r17  de4c93f         release runs    +21.1   0       +8.7      --           0    12,800  ``r17_release.rst``
    r18  8328560         placement       +10.6   0       --        --           --   11,263  ``r18_trial_1200.rst``
    r19  dbb424a         whole sign-off  +54.0   0       +8.4      4 (derated)  0    12,957  ``r19_g1200_first_route.rst``
+   r20  4bfda11         routed (flow)   +44.0   0       +8.0      5 (derated)  0    12,866  ``r20_utilization_1200.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -66,3 +67,8 @@ Runs r18 and r19 are of the 1.2 GHz grade, timed at a clk period of
 floorplan stage's cell area at the default synthesis options. Run r19's
 whole sign-off run failed the testbench's runs at 0.833 ns and the checks
 that rest on them (its record gives why), and is no release.
+
+Run r20 is the grade's synthesis for the starting utilization, laid out
+through routing in a build folder of its own. Its slack is the project's
+own extracted report, and its area the routed cell area. It starts at
+54.0% (10,926.5 um2 of cells).
