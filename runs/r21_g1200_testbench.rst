@@ -146,11 +146,24 @@ stride it derives from it, not in the design. The grade's patch does not
 change this check, since no failing case of the review asked for it, and
 the row stays in the pending list.
 
+To see what coverage and mutants would find, the three groups were run once
+more from a scratch configuration whose design description leaves the
+workload run out (not committed, not a sign-off of the grade). Bench,
+coverage and mutants then failed only on the pending rows that had nothing
+left to cover: the 11 runs passed, coverage met its bars and every mutant
+was killed, so no mutant survives the other runs at 833 ps.
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 73 s
+   FAIL  coverage     3 of 4 items passed, 74 s
+   FAIL  mutants      2 of 3 items passed, 263 s
+
 5 Not Done
 ----------
 
-- Coverage and the sign-off command's mutants of the grade, which wait for
-  the workload run.
+- Coverage and the sign-off command's mutants of the grade on its own
+  configuration, which wait for the workload run.
 - No make target repeats the bad input below, which was run once from a
   scratch copy of the patched bench.
 
