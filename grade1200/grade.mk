@@ -92,3 +92,5 @@ g1200-trial: $(G12_SRC)/design.json
 	TRIAL_MARGIN=41.65 TRIAL_REPORT=$(G12_REPORTS)/trial_paths.txt \
 	    $(call route_step,scripts/trial_paths.tcl,$(G12_PNR)/logs/trial_paths.log)
 	cat $(G12_REPORTS)/trial_paths.txt
+
+include grade1200/ports.mk

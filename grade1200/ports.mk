@@ -1,0 +1,44 @@
+# ==============================================================================
+# ports.mk : port registers and synchronizers of the 1.2 GHz grade
+# ==============================================================================
+
+G12_PORTS      := $(G12)/ports
+# The threshold swap moves no cell and no wire, so a swapped database is
+# checked against the same parasitics by naming it here
+G12_PORT_DB    ?= $(G12_PNR)/6_final.odb
+G12_PORT_SPEF  ?= $(G12_PNR)/6_final.spef
+G12_PORT_LIMIT := 41.65
+
+.PHONY: g1200-ports g1200-ports-fails g1200-sync
+
+port_registers = PNR_DIR=$(G12_PNR) FUNC_SDC=$(G12_SDC) PORT_DB=$(G12_PORT_DB) \
+                 PORT_SPEF=$(G12_PORT_SPEF) PORT_LIMIT=$(1) PORT_REPORT=$(2)/port_registers.txt \
+                 $(call route_step,scripts/port_registers.tcl,$(2)/port_registers.log)
+
+# ------------------------------------------------------------------------------
+# Registers on port paths against the mean clk arrival
+# ------------------------------------------------------------------------------
+
+g1200-ports: $(G12_PORT_DB) $(G12_PORT_SPEF) $(G12_SDC) scripts/port_registers.tcl
+	@mkdir -p $(G12_PORTS)
+	$(call port_registers,$(G12_PORT_LIMIT),$(G12_PORTS))
+	cat $(G12_PORTS)/port_registers.txt
+
+# A limit of 5 ps, under the layout's worst offset, must stop the check
+g1200-ports-fails: $(G12_PORT_DB) $(G12_PORT_SPEF) $(G12_SDC) scripts/port_registers.tcl
+	@rm -rf $(G12_PORTS)/broken && mkdir -p $(G12_PORTS)/broken
+	! $(call port_registers,5.00,$(G12_PORTS)/broken)
+	grep -q '^FAIL  .* off the mean$$' $(G12_PORTS)/broken/port_registers.txt
+	grep -q 'over the limit of 5.00 ps' $(G12_PORTS)/broken/port_registers.log
+
+# ------------------------------------------------------------------------------
+# Synchronizers: settling time and MTBF
+# ------------------------------------------------------------------------------
+
+g1200-sync: $(G12_PORT_DB) $(G12_PORT_SPEF) $(G12_SDC) scripts/sync_timing.tcl scripts/sync_mtbf.py
+	@mkdir -p $(G12_PORTS)
+	PNR_DIR=$(G12_PNR) FUNC_SDC=$(G12_SDC) SYNC_DB=$(G12_PORT_DB) SYNC_SPEF=$(G12_PORT_SPEF) \
+	SYNC_TABLE=$(G12_PORTS)/sync_timing.tsv \
+	    $(call route_step,scripts/sync_timing.tcl,$(G12_PORTS)/sync_timing.log)
+	python3 scripts/sync_mtbf.py --timing $(G12_PORTS)/sync_timing.tsv \
+	    --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(G12_PORTS)/sync_mtbf.txt
