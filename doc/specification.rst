@@ -1413,16 +1413,102 @@ inside a block a few picoseconds worse than the block alone.
 
 Inside the block the port paths keep 383 ps (fwd_in), 283 ps (fb_in) and
 333 ps (fwd_out) before uncertainty, which a register at the pin meets. The
-registers on port paths lie within 41.65 ps (5% of the period) of the mean
-clock arrival. Insertion delay is at most 350 ps and skew at most 80 ps at
-SS, TT and FF, as in section 11.6, so the top can balance either grade in
-the same column.
+registers on port paths must lie within 41.65 ps (5% of the period) of the
+mean clock arrival at the clk registers, at SS, TT and FF. Insertion delay
+is at most 350 ps and skew at most 80 ps at each corner, as in section
+11.6, so the top can balance either grade in the same column.
+
+Every fwd_in and fb_in bit has exactly one first register and every fwd_out
+bit one last register, 99 in all. Run r22 read their arrival midway between
+early and late, with the routed parasitics, against the mean of the 15,571
+clk registers (macros and clock gates left out). The worst register of each
+interface is listed below.
+
+.. table::
+
+   ===========  =========  ========  ========  ========  ==========
+   Interface    Registers  SS (ps)   TT (ps)   FF (ps)   Offset
+   ===========  =========  ========  ========  ========  ==========
+   fwd_in       33         259.3     197.8     162.6     6.16 ps
+   fb_in        33         260.0     198.3     163.0     6.58 ps
+   fwd_out      33         259.7     195.2     158.8     4.90 ps
+   mean, all    15,571     254.8     191.9     156.4
+   ===========  =========  ========  ========  ========  ==========
+
+The worst register is ``u_fb.fb_data_a[3]``, 6.58 ps from the mean, well
+inside the limit.
+
+The clock report of the routed layout gives the insertion and skew of clk
+below, counted over the register and SRAM clock pins.
+
+.. table::
+
+   ======  ==========  ========  ==========
+   Corner  Insertion   Skew      Earliest
+   ======  ==========  ========  ==========
+   SS      275.4 ps    42.7 ps   232.8 ps
+   TT      206.9 ps    32.4 ps   174.5 ps
+   FF      168.1 ps    26.5 ps   141.6 ps
+   ======  ==========  ========  ==========
 
 A two-flop synchronizer on clk gets one 833 ps period to settle, less the
-first stage's clock-to-output and the second stage's setup.
+first stage's clock-to-output, the logic between the stages and the second
+stage's setup. The layout builds every dpd_sync stage from
+SDFHx1_ASAP7_75t_L (LVT) and every dpd_reset_sync stage from
+DFFASRHQNx1_ASAP7_75t_R (RVT). Run r22 timed each first stage to its second
+with the routed parasitics and without derates or uncertainty, since the
+settling window is a physical time. The clk synchronizers at SS are listed
+below. The request synchronizer is the shortest, because its synchronous
+clear puts an inverter and an AND3 between the stages.
+
+.. table::
+
+   ===================  ===========  =======  =======  ========  ========
+   Synchronizer         Clock to Q   Logic    Setup    Skew      Settle
+   ===================  ===========  =======  =======  ========  ========
+   u_req_sync           65.7 ps      56.6 ps  23.6 ps  -4.9 ps   682.2 ps
+   u_core_rst_back      66.9 ps      17.8 ps  23.2 ps  -14.0 ps  711.2 ps
+   u_apb_rst_core       67.3 ps      17.9 ps  23.1 ps  -0.5 ps   724.1 ps
+   u_core_reset_sync    93.5 ps      19.2 ps  21.3 ps  -0.3 ps   698.8 ps
+   ===================  ===========  =======  =======  ========  ========
+
+MTBF is taken as exp(t/tau) / (T0 f_clk f_data), with t the settling time.
+The PDK gives no metastability data, so tau is assumed to be the FO4 delay
+of INVx1 at the flops' threshold and corner, from the kit's Liberty (22.2 ps
+LVT and 29.2 ps RVT at SS, 15.7 and 19.5 ps at TT). That is a pessimistic
+bound on the regeneration of the latch's minimum-size loop. T0 is the
+setup plus hold window of D at the routed slews (32 to 50 ps at SS). f_data
+is 100 MHz for the request toggle (a transfer takes at least two apb_pclk
+cycles) and 33.3 MHz for the reset states and releases (a reset lasts at
+least 30 ns). Real resets come far more rarely, so the reset figures are
+floors. The MTBF of the clk synchronizers follows, in years.
+
+.. table::
+
+   ===================  ==========  ==========  ==========
+   Synchronizer         SS          TT          FF
+   ===================  ==========  ==========  ==========
+   u_req_sync           0.18        2.4e6       3.0e13
+   u_core_rst_back      2.0         2.0e7       2.0e14
+   u_apb_rst_core       3.6         4.2e7       4.6e14
+   u_core_reset_sync    3.9e-4      1.0e3       8.6e9
+   ===================  ==========  ==========  ==========
+
+Note that at SS these figures depend on tau far more than on the layout: a
+tau 20% shorter than assumed multiplies the MTBF of u_req_sync by about
+10^3. A measured tau of the two masters is needed before the SS figure can
+be taken as the grade's. The synchronizers on apb_pclk keep more than
+4,860 ps and are not limiting. Neither the specification nor the
+integration notes state an MTBF for the 1.0 GHz grade.
 
 At 833 ps, 32 clk cycles are 26.7 ns: less than the 6 apb_pclk cycles
 (30 ns) that rst_n must also cover, and less than the rst_n path count of
 section 9.2 (3 clk + 5 apb_pclk, 27.5 ns). The grade's rst_n minimum is
 therefore 36 clk cycles (6 apb_pclk); a reset counted in clk alone must
 count 36.
+
+The four-state reset test holds rst_n for 36 clk at 833 ps. In run r22 it
+passed on the grade's RTL and on its routed netlist, with resets released
+at 29,988 ps after 36 clk and 6 apb_pclk edges, 938 valid beats, 3 reads
+and no fault. The copy of the RTL whose output register keeps
+fwd_out_tvalid through reset failed the same test, as it must.
