@@ -39,6 +39,7 @@ means that the stage did not produce the figure.
    r19  dbb424a         whole sign-off  +54.0   0       +8.4      4 (derated)  0    12,957  ``r19_g1200_first_route.rst``
    r20  4bfda11         routed (flow)   +44.0   0       +8.0      5 (derated)  0    12,866  ``r20_utilization_1200.rst``
    r21  f83d53a         testbench runs  --      --      --        --           --   --      ``r21_g1200_testbench.rst``
+   r22  81fcedd         port checks     --      --      --        --           --   --      ``r22_g1200_interfaces.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -73,4 +74,5 @@ Run r20 is the grade's synthesis for the starting utilization, laid out
 through routing in a build folder of its own. Its slack is the project's
 own extracted report, and its area the routed cell area. It starts at
 54.0% (10,926.5 um2 of cells). Run r21 ran the grade's testbench, with its
-patch, on the layout of r19.
+patch, on the layout of r19, and run r22 its port, synchronizer and
+reset checks.
