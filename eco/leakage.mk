@@ -30,11 +30,11 @@ LEAKAGE_BROKEN  := $(ECO2)/leakage/broken
 leakage_session = FLOW_HOME=$(or $(5),$(FLOW_HOME)) VIEW_CORNER=$(1) LEAKAGE_DB=$(2) FUNC_SDC=$(FUNC_SDC) \
                   LEAKAGE_OUT=$(3) $(call route_step,scripts/leakage_report.tcl,$(4))
 
-# $(call leakage_summary,DIR,DEF,SPARES,BEFORE_JSON)
+# $(call leakage_summary,DIR,DEF,SPARES,BEFORE_JSON), SPARES empty where no spare is used
 leakage_summary = python3 scripts/leakage_summary.py \
                   $(foreach corner,$(LEAKAGE_CORNERS),--leakage $(1)/leakage_$(corner).tsv) \
-                  --def $(2) --used-spares $(3) $(addprefix --lef ,$(LEAKAGE_LEF)) \
-                  --json $(1)/leakage.json $(if $(4),--before $(4))
+                  --def $(2) $(if $(3),--used-spares $(3)) $(addprefix --lef ,$(LEAKAGE_LEF)) \
+                  --json $(1)/leakage.json $(if $(4),--before $(4)) $(LEAKAGE_OPTIONS)
 
 # One session a corner, so that make -j runs the three side by side. A
 # layout of an earlier release is read but is no prerequisite, so that the

@@ -353,15 +353,17 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--used-spares", required=True)
+    parser.add_argument("--used-spares", help="spare cells that a metal change has put to use, if any")
     parser.add_argument("--json", required=True)
     parser.add_argument("--before", help="summary JSON of the earlier layout")
     parser.add_argument("--target", type=float, default=0.60)
+    parser.add_argument("--no-target", action="store_true",
+                        help="compare without a target, as between two grades")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
     components, clock_pins = read_def(args.def_file)
-    used = read_used_spares(args.used_spares, components)
+    used = read_used_spares(args.used_spares, components) if args.used_spares else set()
     classes = classify(components, masters, clock_pins, used)
 
     reports = {}
@@ -422,7 +424,10 @@ def main():
     for corner in corners:
         lines.append(f"Read {corner}: {reports[corner][0]}")
     lines.append(f"Read DEF: {args.def_file}, {len(clock_pins)} pins on clock nets")
-    lines.append(f"Read used spares: {args.used_spares}, {len(used)} instances")
+    if args.used_spares:
+        lines.append(f"Read used spares: {args.used_spares}, {len(used)} instances")
+    else:
+        lines.append("No used spares given, so every spare cell counts as unused.")
     if sums["physical"][corners[0]] is None:
         lines.append("Decap, filler and tap cells have no Liberty view, so they add no leakage.")
     lines.append("The SRAM macros have a typical view only, which every corner takes, so their "
@@ -444,8 +449,9 @@ def main():
         except (OSError, ValueError) as fault:
             fail(f"{args.before}: {fault}")
         comparison, target_line, value = compare(before, figures, corners, args.target)
-        lines += ["", f"Before: {before.get('database')}", f"After:  {database}", "", comparison,
-                  "", target_line]
+        lines += ["", f"Before: {before.get('database')}", f"After:  {database}", "", comparison]
+        if not args.no_target:
+            lines += ["", target_line]
         figures["before"] = args.before
         figures["standard_cells_ratio_ss"] = value
 
