@@ -18,6 +18,13 @@ ECO2_SETUP_GUARD := 20.0
 ECO2_HOLD_FLOOR  := 8.7
 ECO2_ROUNDS      := 3
 
+# Setup guard of the other modes and corners, and the hold guard of each
+# corner in ps, where "start" is the start database's own worst hold
+ECO2_SETUP_OTHER := 0.0
+ECO2_HOLD_SS      = $(ECO2_HOLD_FLOOR)
+ECO2_HOLD_TT      = $(ECO2_HOLD_FLOOR)
+ECO2_HOLD_FF      = start
+
 include eco/eco2_checks.mk
 include eco/leakage.mk
 
@@ -96,8 +103,8 @@ eco2_swap = ECO_START_DB=$(ECO2_START) ECO_SPEF=$(call ECO2_SPEF,SS) ECO_TWINS=$
 eco2_check = ECO_START_DB=$(ECO2_START) ECO_SPEF=$(call ECO2_SPEF,$(3)) ECO_TWINS=$(ECO2_TWINS) \
              ECO_SWAPS=$(1) ECO_MODE=$(2) ECO_MODE_SDC=$$(test $(2) = func && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) \
              ECO_CORNER=$(3) ECO_CHECK=$(4) \
-             ECO_SETUP_GUARD=$$(test $(2)_$(3) = func_SS && echo $(ECO2_SETUP_GUARD) || echo 0.0) \
-             ECO_HOLD_GUARD=$$(test $(3) = FF && echo start || echo $(ECO2_HOLD_FLOOR)) \
+             ECO_SETUP_GUARD=$$(test $(2)_$(3) = func_SS && echo $(ECO2_SETUP_GUARD) || echo $(ECO2_SETUP_OTHER)) \
+             ECO_HOLD_GUARD=$$(case $(3) in (SS) echo $(ECO2_HOLD_SS);; (TT) echo $(ECO2_HOLD_TT);; (*) echo $(ECO2_HOLD_FF);; esac) \
              $(call route_step,eco/eco2_timing.tcl,$(basename $(4)).log)
 
 ECO2_VIEWS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
@@ -112,28 +119,32 @@ eco2-swap: $(ECO2_REPORTS)/swaps.tsv
 # Each round swaps with the held instances left out and times the result in
 # every mode and corner. Swaps on the paths that break a guard are held in
 # the next round.
+define eco2_rounds
+@rm -rf $(ECO2_REPORTS) && mkdir -p $(ECO2_REPORTS) $(ECO2_PNR)/logs
+@echo "# instances held at their 1.2 master" > $(ECO2_REPORTS)/held.txt
+for round in $$(seq 1 $(ECO2_ROUNDS)); do \
+    $(call eco2_swap,$$round) || exit 1; \
+    grep '^swap:' $(ECO2_PNR)/logs/eco2_swap_$$round.log; \
+    for view in $(ECO2_VIEWS); do \
+        mode=$${view%_*}; corner=$${view#*_}; \
+        $(call eco2_check,$(ECO2_REPORTS)/swaps_$$round.tsv,$${mode},$${corner},$(ECO2_REPORTS)/check_$${round}_$$view.txt) \
+            || exit 1; \
+    done; \
+    cat $(foreach view,$(ECO2_VIEWS),$(ECO2_REPORTS)/check_$${round}_$(view).txt) \
+        > $(ECO2_REPORTS)/check_$$round.txt; \
+    grep -v '^undo ' $(ECO2_REPORTS)/check_$$round.txt; \
+    if ! grep -q '^FAIL' $(ECO2_REPORTS)/check_$$round.txt; then \
+        cp $(ECO2_REPORTS)/swaps_$$round.tsv $@; \
+        cp $(ECO2_REPORTS)/check_$$round.txt $(ECO2_REPORTS)/check.txt; \
+        exit 0; \
+    fi; \
+    sed -n 's/^undo //p' $(ECO2_REPORTS)/check_$$round.txt | sort -u >> $(ECO2_REPORTS)/held.txt; \
+done; \
+echo "swap: guards still broken after $(ECO2_ROUNDS) rounds"; exit 1
+endef
+
 $(ECO2_REPORTS)/swaps.tsv: $(STAMPS)/eco2_swap.sum
-	@rm -rf $(ECO2_REPORTS) && mkdir -p $(ECO2_REPORTS) $(ECO2_PNR)/logs
-	@echo "# instances held at their 1.2 master" > $(ECO2_REPORTS)/held.txt
-	for round in $$(seq 1 $(ECO2_ROUNDS)); do \
-	    $(call eco2_swap,$$round) || exit 1; \
-	    grep '^swap:' $(ECO2_PNR)/logs/eco2_swap_$$round.log; \
-	    for view in $(ECO2_VIEWS); do \
-	        mode=$${view%_*}; corner=$${view#*_}; \
-	        $(call eco2_check,$(ECO2_REPORTS)/swaps_$$round.tsv,$${mode},$${corner},$(ECO2_REPORTS)/check_$${round}_$$view.txt) \
-	            || exit 1; \
-	    done; \
-	    cat $(foreach view,$(ECO2_VIEWS),$(ECO2_REPORTS)/check_$${round}_$(view).txt) \
-	        > $(ECO2_REPORTS)/check_$$round.txt; \
-	    grep -v '^undo ' $(ECO2_REPORTS)/check_$$round.txt; \
-	    if ! grep -q '^FAIL' $(ECO2_REPORTS)/check_$$round.txt; then \
-	        cp $(ECO2_REPORTS)/swaps_$$round.tsv $@; \
-	        cp $(ECO2_REPORTS)/check_$$round.txt $(ECO2_REPORTS)/check.txt; \
-	        exit 0; \
-	    fi; \
-	    sed -n 's/^undo //p' $(ECO2_REPORTS)/check_$$round.txt | sort -u >> $(ECO2_REPORTS)/held.txt; \
-	done; \
-	echo "swap: guards still broken after $(ECO2_ROUNDS) rounds"; exit 1
+	$(eco2_rounds)
 
 # Guards over the swapped layout's own slack must fail and name swaps to
 # undo: setup at 25 ps at SS in the functional mode, and a hold floor of

@@ -52,7 +52,7 @@ while {[gets $in line] >= 0} {
   if {[string match "#*" $line] || $line eq ""} {
     continue
   }
-  dict set held [lindex $line 0] 1
+  dict set held [lindex [split [string trim $line]] 0] 1
 }
 close $in
 

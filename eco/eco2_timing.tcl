@@ -22,10 +22,13 @@ if {$hold_guard eq "start"} {
   set hold_guard [sta::worst_slack -min]
 }
 
+# The timer names instances without the backslashes that the database keeps
+# before brackets, so swaps are looked up by the plain name and undone by
+# the database's
 read_twins $::env(ECO_TWINS)
 set swapped [dict create]
 foreach swap [read_swaps $::env(ECO_SWAPS)] {
-  dict set swapped [lindex $swap 0] 1
+  dict set swapped [string map {\\ {}} [lindex $swap 0]] [lindex $swap 0]
 }
 apply_swaps $block [read_swaps $::env(ECO_SWAPS)]
 
@@ -65,11 +68,41 @@ proc swapped_on_paths {delay guard} {
       set inst [get_property [get_property $point pin] full_name]
       set inst [file dirname $inst]
       if {[dict exists $swapped $inst]} {
-        lappend names $inst
+        lappend names [dict get $swapped $inst]
       }
     }
   }
-  return [list [llength $paths] [lsort -unique $names]]
+  return [list [llength $paths] [lsort -unique [concat $names [swapped_on_clock_leaves $delay $guard]]]]
+}
+
+# A swapped register changes the load, and so the delay, of its clock leaf
+# net. Swapped registers on the leaf nets of each failing path's clock pins
+# are named too, those of an input delay's reference pin among them, which
+# the path's points leave out.
+proc swapped_on_clock_leaves {delay guard} {
+  global swapped
+  set block [ord::get_db_block]
+  sta::with_output_to_variable report {
+    report_checks -path_delay $delay -slack_max [expr {$guard - 0.001}] \
+      -group_path_count 100000 -endpoint_path_count 1 -format full_clock_expanded
+  }
+  set names {}
+  foreach line [split $report "\n"] {
+    if {![regexp {[\^v] (\S+)/CLK \(} $line -> sink]} {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $sink]]
+    if {$inst eq "NULL" || [set net [[$inst findITerm CLK] getNet]] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set plain [string map {\\ {}} [[$iterm getInst] getName]]
+      if {[dict exists $swapped $plain]} {
+        lappend names [dict get $swapped $plain]
+      }
+    }
+  }
+  return $names
 }
 
 set failed 0
@@ -79,7 +112,7 @@ foreach {kind worst guard} [list max $setup $setup_guard min $hold $hold_guard] 
   }
   incr failed
   lassign [swapped_on_paths $kind $guard] endpoints names
-  puts $out [format "%-12s %-22s %10d endpoints, %d swapped instances on their paths" \
+  puts $out [format "%-12s %-22s %10d endpoints, %d swapped instances on their paths and clock leaves" \
     $view "$kind below guard" $endpoints [llength $names]]
   foreach name $names {
     puts $out "undo $name"
