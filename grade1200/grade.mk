@@ -92,3 +92,17 @@ g1200-trial: $(G12_SRC)/design.json
 	TRIAL_MARGIN=41.65 TRIAL_REPORT=$(G12_REPORTS)/trial_paths.txt \
 	    $(call route_step,scripts/trial_paths.tcl,$(G12_PNR)/logs/trial_paths.log)
 	cat $(G12_REPORTS)/trial_paths.txt
+
+# ------------------------------------------------------------------------------
+# Threshold swap of the routed layout
+# ------------------------------------------------------------------------------
+
+include grade1200/swap.mk
+
+.PHONY: g1200-swap-all
+
+# The swap with its guards seen failing, the swapped layout's views, the
+# project's checks, equivalence, threshold maps and leakage
+g1200-swap-all: g1200-swap-start g1200-swap g1200-swap-fails g1200-swap-layout g1200-swap-views \
+                g1200-swap-timing g1200-swap-masks g1200-swap-check g1200-swap-check-fails \
+                g1200-swap-equivalence g1200-swap-picture g1200-swap-leakage

@@ -1,0 +1,265 @@
+# ==============================================================================
+# swap.mk : threshold swap of the 1.2 GHz grade's routed layout
+# ==============================================================================
+
+G12_SWAP          := $(G12)/swap
+G12_SWAP_PNR      := $(G12_SWAP)/pnr
+G12_SWAP_REPORTS  := $(G12_SWAP_PNR)/reports
+G12_SWAP_STAMPS   := $(G12_SWAP)/stamps
+G12_SWAP_START    := $(G12_PNR)/6_final.odb
+G12_SWAP_SIGNOFF  := $(G12_SWAP)/signoff-parasitics
+G12_SWAP_SPEF      = $(G12_SWAP_SIGNOFF)/parasitics/$(1).spef
+G12_SWAP_SDC      := $(G12_SDC) constraints/func.sdc $(wildcard constraints/*.tcl) $(SHIFT_SDC)
+
+# Guards in ps, in the swap timer's terms (g1200-swap-start measures them
+# against run r19). The timer reads setup at SS 1.3 ps under sign-off, so
+# setup keeps the +10 ps of the specification with no allowance. It reads
+# hold at FF 0.15 ps under sign-off's +8.4 ps, so that floor is 8.2.
+G12_SWAP_SETUP    := 10.0
+G12_SWAP_HOLD_SS  := 27.2
+G12_SWAP_HOLD_TT  := 16.0
+G12_SWAP_HOLD_FF  := 8.2
+
+.PHONY: g1200-swap-parasitics g1200-swap-start g1200-swap g1200-swap-fails g1200-swap-layout \
+        g1200-swap-views g1200-swap-timing g1200-swap-masks g1200-swap-check g1200-swap-check-fails \
+        g1200-swap-equivalence g1200-swap-picture g1200-swap-leakage
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+STAMP_g1200_swap   := $(G12_SWAP_START) $(call G12_SWAP_SPEF,SS) $(ECO2_TWINS) $(G12_SWAP_SDC) \
+                      flow/config.tcl $(G12_OVERLAY) flow/corners.tcl eco/eco2_twins.tcl eco/eco2_swap.tcl \
+                      eco/eco2_timing.tcl
+STAMP_g1200_finish := $(G12_SWAP_START) $(G12_SWAP_REPORTS)/swaps.tsv $(ECO2_TWINS) flow/config.tcl \
+                      $(G12_OVERLAY) eco/eco2_twins.tcl eco/eco2_finish.tcl
+
+$(G12_SWAP_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(G12_SWAP_STAMPS)/g1200_swap.sum: $(call G12_SWAP_SPEF,SS)
+$(G12_SWAP_STAMPS)/g1200_finish.sum: $(G12_SWAP_REPORTS)/swaps.tsv
+
+# ------------------------------------------------------------------------------
+# Sign-off parasitics of the routed layout
+# ------------------------------------------------------------------------------
+
+g1200-swap-parasitics: $(call G12_SWAP_SPEF,SS)
+
+$(call G12_SWAP_SPEF,SS): $(G12_PNR)/6_final.def $(G12_PNR)/6_final.gds signoff/$(TOP)_1200.toml
+	@mkdir -p $(G12_SWAP)
+	$(SIGNOFF) run signoff/$(TOP)_1200.toml -j $(THREADS) --only parasitics --out $(G12_SWAP_SIGNOFF) \
+	    > $(G12_SWAP)/signoff-parasitics.log 2>&1; status=$$?; tail -n 3 $(G12_SWAP)/signoff-parasitics.log; \
+	    exit $$status
+	test -s $(call G12_SWAP_SPEF,TT) && test -s $(call G12_SWAP_SPEF,FF)
+
+# ------------------------------------------------------------------------------
+# Swap rounds with the grade's guards
+# ------------------------------------------------------------------------------
+
+# The release 1.3 rules and scripts run here on the grade's layout, its
+# parasitics, constraints and guards
+G12_SWAP_RULES := $(G12_SWAP_REPORTS)/swaps.tsv $(G12_SWAP)/start/passed $(G12_SWAP)/checks/swap_broken/failed
+
+$(G12_SWAP_RULES): ECO2_START       := $(G12_SWAP_START)
+$(G12_SWAP_RULES): ECO2_SIGNOFF     := $(G12_SWAP_SIGNOFF)
+$(G12_SWAP_RULES): ECO2_PNR         := $(G12_SWAP_PNR)
+$(G12_SWAP_RULES): ECO2_REPORTS     := $(G12_SWAP_REPORTS)
+$(G12_SWAP_RULES): ECO2_SWAP_GUARD  := $(G12_SWAP_SETUP)
+$(G12_SWAP_RULES): ECO2_SETUP_GUARD := $(G12_SWAP_SETUP)
+$(G12_SWAP_RULES): ECO2_HOLD_SS     := $(G12_SWAP_HOLD_SS)
+$(G12_SWAP_RULES): ECO2_HOLD_TT     := $(G12_SWAP_HOLD_TT)
+$(G12_SWAP_RULES): ECO2_HOLD_FF     := $(G12_SWAP_HOLD_FF)
+$(G12_SWAP_RULES): FUNC_SDC         := $(G12_SDC)
+$(G12_SWAP_RULES): FLOW_OVERLAY     := $(G12_OVERLAY)
+
+# The unswapped layout timed in every mode and corner, with its figures set
+# against the sign-off run that the guards were taken from
+G12_SWAP_SIGNOFF_REPORT ?= $(G12)/signoff/report.json
+
+g1200-swap-start: $(G12_SWAP)/start/passed
+
+$(G12_SWAP)/start/passed: $(G12_SWAP_STAMPS)/g1200_swap.sum scripts/timer_offset.py
+	@rm -rf $(@D) && mkdir -p $(@D)
+	echo "# instance	master before	master after	steps	class" > $(@D)/no_swaps.tsv
+	for view in $(ECO2_VIEWS); do \
+	    mode=$${view%_*}; corner=$${view#*_}; \
+	    $(call eco2_check,$(@D)/no_swaps.tsv,$${mode},$${corner},$(@D)/check_$$view.txt) || exit 1; \
+	done
+	cat $(foreach view,$(ECO2_VIEWS),$(@D)/check_$(view).txt) > $(@D)/check.txt
+	python3 scripts/timer_offset.py --check $(@D)/check.txt --signoff $(G12_SWAP_SIGNOFF_REPORT) \
+	    > $(@D)/offset.txt
+	cat $(@D)/offset.txt
+	! grep -q '^FAIL' $(@D)/check.txt
+	@touch $@
+
+g1200-swap: $(G12_SWAP_REPORTS)/swaps.tsv
+
+$(G12_SWAP_REPORTS)/swaps.tsv: $(G12_SWAP_STAMPS)/g1200_swap.sum
+	$(eco2_rounds)
+
+# Guards over the swapped layout's own slack must fail and name swaps to
+# undo: setup at SS in the functional mode, setup of the other views at TT
+# in the functional mode, and the hold floor of each corner
+G12_SWAP_BROKEN := $(G12_SWAP)/checks/swap_broken
+
+g1200-swap-fails: $(G12_SWAP_BROKEN)/failed
+
+$(G12_SWAP_BROKEN)/failed: ECO2_SETUP_GUARD := 60.0
+$(G12_SWAP_BROKEN)/failed: ECO2_SETUP_OTHER := 200.0
+$(G12_SWAP_BROKEN)/failed: ECO2_HOLD_SS     := 40.0
+$(G12_SWAP_BROKEN)/failed: ECO2_HOLD_TT     := 30.0
+$(G12_SWAP_BROKEN)/failed: ECO2_HOLD_FF     := 20.0
+$(G12_SWAP_BROKEN)/failed: $(G12_SWAP_REPORTS)/swaps.tsv eco/eco2_timing.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	for view in func_SS func_TT shift_TT shift_FF; do \
+	    mode=$${view%_*}; corner=$${view#*_}; \
+	    $(call eco2_check,$<,$${mode},$${corner},$(@D)/check_$$view.txt) || exit 1; \
+	    cat $(@D)/check_$$view.txt | grep -v '^undo '; \
+	    grep -q "^FAIL  $$mode $$corner" $(@D)/check_$$view.txt || exit 1; \
+	    grep -q '^undo ' $(@D)/check_$$view.txt || exit 1; \
+	done
+	grep -q 'max below guard .* [1-9][0-9]* swapped instances' $(@D)/check_func_SS.txt
+	grep -q 'max below guard .* [1-9][0-9]* swapped instances' $(@D)/check_func_TT.txt
+	grep -q 'min below guard' $(@D)/check_func_SS.txt
+	grep -q 'min below guard' $(@D)/check_shift_TT.txt
+	grep -q 'min below guard' $(@D)/check_shift_FF.txt
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Swapped database and threshold shares
+# ------------------------------------------------------------------------------
+
+g1200-swap-layout: $(G12_SWAP_PNR)/6_final.gds $(G12_SWAP_REPORTS)/vt_swap.txt
+
+$(G12_SWAP_PNR)/6_final.odb: $(G12_SWAP_STAMPS)/g1200_finish.sum
+	rm -f $(G12_SWAP_REPORTS)/clock_6_final_* $(G12_SWAP_REPORTS)/slack_6_final_*
+	PNR_DIR=$(G12_SWAP_PNR) ECO_START_DB=$(G12_SWAP_START) ECO_TWINS=$(ECO2_TWINS) \
+	ECO_SWAPS=$(G12_SWAP_REPORTS)/swaps.tsv FLOW_OVERLAY=$(G12_OVERLAY) \
+	    $(call route_step,eco/eco2_finish.tcl,$(G12_SWAP_PNR)/logs/eco2_finish.log)
+
+$(G12_SWAP_PNR)/6_final.def $(G12_SWAP_PNR)/6_final.v $(G12_SWAP_PNR)/6_final.spef: $(G12_SWAP_PNR)/6_final.odb
+
+$(G12_SWAP_PNR)/6_final.gds: $(G12_SWAP_PNR)/6_final.def
+	$(G12_SWAP_MAKE) gds
+
+# The specification's SLVT limit on the final layout
+$(G12_SWAP_REPORTS)/vt_swap.txt: $(G12_SWAP_PNR)/6_final.odb flow/vt_report.tcl grade1200/swap_vt.tcl
+	PNR_DIR=$(G12_SWAP_PNR) FLOW_OVERLAY=$(G12_OVERLAY) \
+	    $(call route_step,grade1200/swap_vt.tcl,$(G12_SWAP_PNR)/logs/vt_swap.log)
+	cat $@
+
+# ------------------------------------------------------------------------------
+# Views and the project's checks on the swapped layout
+# ------------------------------------------------------------------------------
+
+# The swap leaves the grade's chains as they are
+$(G12_SWAP_REPORTS)/scan_chains.txt: $(G12_SWAP_REPORTS)/swaps.tsv $(G12_REPORTS)/scan_chains.txt
+	cp $(G12_REPORTS)/scan_chains.txt $@
+
+G12_SWAP_MAKE = $(MAKE) --no-print-directory BUILD=$(G12_SWAP) RTL_FILES="$(G12_RTL)" \
+                FUNC_SDC=$(G12_SDC) FUNC_SDC_READS=constraints/func.sdc FLOW_OVERLAY=$(G12_OVERLAY) \
+                RESET_TB=$(G12_SRC)/tests/reset/reset_tb.sv SCAN_TB=$(G12_SRC)/tests/scan/scan_flush_tb.sv \
+                $(foreach file,odb def v spef,-o $(G12_SWAP_PNR)/6_final.$(file))
+
+# The mask and abstract checks of release 1.3 compare with the grade's
+# routed layout and with the release 1.1 abstract. Their make takes the
+# swap's folder for release 1.3's, whose chain report rule would then start
+# the release 1.2 ECO on the swapped layout, so the report is kept as made.
+G12_SWAP_CHECK_MAKE = $(G12_SWAP_MAKE) ECO2=$(G12_SWAP) ECO2_DEF_BEFORE=$(G12_PNR)/6_final.def \
+                      ECO2_GDS_BEFORE=$(G12_PNR)/6_final.gds ECO2_LEF_BEFORE=$(BUILD)/views/$(TOP).lef \
+                      -o $(G12_SWAP_REPORTS)/scan_chains.txt -o $(G12_SWAP_PNR)/6_final.gds
+
+g1200-swap-views: $(G12_SWAP_PNR)/6_final.gds $(G12_SWAP_REPORTS)/scan_chains.txt
+	$(G12_SWAP_MAKE) views handoff-checks array-check array-check-fails routed-picture
+
+g1200-swap-timing: $(G12_SWAP_PNR)/6_final.odb
+	$(G12_SWAP_MAKE) clocks slack
+
+# Footprint, implant masks and the abstract, each with its failing case
+g1200-swap-masks: g1200-swap-views
+	$(G12_SWAP_CHECK_MAKE) eco2-footprint eco2-footprint-fails eco2-gds-layers eco2-gds-layers-fails \
+	    eco2-lef-same eco2-lef-same-fails
+
+# ------------------------------------------------------------------------------
+# Layout check
+# ------------------------------------------------------------------------------
+
+# The grade puts no spare to use
+G12_SWAP_CHECK := $(G12_SWAP)/checks/layout
+G12_SWAP_CHECK_BROKEN := $(G12_SWAP)/checks/layout_broken
+
+g1200-swap-check: $(G12_SWAP_CHECK)/passed
+g1200-swap-check-fails: $(G12_SWAP_CHECK_BROKEN)/failed
+
+$(G12_SWAP_CHECK)/passed: $(G12_SWAP_PNR)/6_final.def scripts/check_layout.py flow/config.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/check_layout.py --def $< --config flow/config.tcl > $(@D)/check.log; \
+	    status=$$?; cat $(@D)/check.log; exit $$status
+	@touch $@
+
+# A die one row taller must fail on the outline and on clk, which is then
+# off the middle of the west edge, and on nothing else. An untouched spare
+# gate listed as used must fail on that gate alone.
+$(G12_SWAP_CHECK_BROKEN)/failed: $(G12_SWAP_PNR)/6_final.def scripts/check_layout.py flow/config.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \1 103950 ) ;/' $< > $(@D)/tall.def
+	! python3 scripts/check_layout.py --def $(@D)/tall.def --config flow/config.tcl > $(@D)/tall.log
+	grep -F 'FAIL  die is the frozen outline' $(@D)/tall.log
+	grep -F 'FAIL  clk at the middle of the west edge' $(@D)/tall.log
+	test "$$(grep -c '^FAIL  ' $(@D)/tall.log)" -eq 2
+	rm $(@D)/tall.def
+	awk '$$1 == "-" && $$2 ~ /^spare_[0-9]+_gate/ { print $$2; exit }' $< > $(@D)/listed.txt
+	test -s $(@D)/listed.txt
+	! python3 scripts/check_layout.py --def $< --config flow/config.tcl --used-spares $(@D)/listed.txt \
+	    > $(@D)/listed.log
+	grep -F "FAIL  used spares driven and driving a load  ($$(cat $(@D)/listed.txt)/Y drives nothing)" \
+	    $(@D)/listed.log
+	test "$$(grep -c '^FAIL  ' $(@D)/listed.log)" -eq 1
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Equivalence with the grade's sources
+# ------------------------------------------------------------------------------
+
+g1200-swap-equivalence: $(G12_SWAP)/equivalence/passed
+
+$(G12_SWAP)/equivalence/passed: EQ_DIR := $(G12_SWAP)/equivalence
+$(G12_SWAP)/equivalence/passed: EQ_NETLIST := $(G12_SWAP_PNR)/6_final.v
+$(G12_SWAP)/equivalence/passed: EQ_STAGES := $(G12)/synth/stages
+$(G12_SWAP)/equivalence/passed: RTL_FILES := $(G12_RTL)
+$(G12_SWAP)/equivalence/passed: $(G12_SWAP_PNR)/6_final.v $(G12)/synth/$(TOP).v $(EQ_INPUTS)
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(eq_reference)
+	$(eq_netlist)
+	$(eq_job)
+	$(eq_run)
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Threshold maps
+# ------------------------------------------------------------------------------
+
+g1200-swap-picture: $(G12_SWAP)/$(TOP)_1200_swap.png $(G12_SWAP)/$(TOP)_1200_thresholds.png
+
+$(G12_SWAP)/$(TOP)_1200_swap.png: $(G12_SWAP_PNR)/6_final.def eco/eco2_picture.py
+	$(call threshold_map,$<,$(G12_SWAP_REPORTS)/thresholds_full.png,$@)
+
+$(G12_SWAP)/$(TOP)_1200_thresholds.png: $(G12_SWAP_REPORTS)/swaps.tsv eco/eco2_picture.py
+	$(call threshold_map,$(G12_PNR)/6_final.def,$(G12_SWAP_REPORTS)/thresholds_routed_full.png,$@)
+
+# ------------------------------------------------------------------------------
+# Leakage against release 1.3
+# ------------------------------------------------------------------------------
+
+g1200-swap-leakage: $(G12_SWAP)/leakage/leakage.txt
+
+# Release 1.3's figures are read but are no prerequisite, so that the
+# comparison never starts its flow again. The grades differ in period, so
+# the ratio has no target.
+$(G12_SWAP)/leakage/leakage_%.tsv: FUNC_SDC := $(G12_SDC)
+$(G12_SWAP)/leakage/leakage.txt: LEAKAGE_OPTIONS := --before $(ECO2)/leakage/after/leakage.json --no-target
+
+$(eval $(call leakage_rules,$(G12_SWAP)/leakage,$(G12_SWAP_PNR)/6_final.odb,$(G12_SWAP_PNR)/6_final.def,,,$(G12_SWAP_PNR)/6_final.odb))
