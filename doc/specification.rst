@@ -1406,7 +1406,8 @@ measured difference between the swap's timer and sign-off's: a grade that
 routes at a few picoseconds can't keep the 1.0 GHz grade's +20 ps, and the
 +10 ps leave room for a later metal change. Hold floors are the grade's own
 routed figures at each corner, since the top's flat timing reads hold
-inside a block a few picoseconds worse than the block alone.
+inside a block a few picoseconds worse than the block alone. The values are
+given in section 15.5.
 
 15.4 Interfaces and Resets
 --------------------------
@@ -1426,3 +1427,54 @@ At 833 ps, 32 clk cycles are 26.7 ns: less than the 6 apb_pclk cycles
 section 9.2 (3 clk + 5 apb_pclk, 27.5 ns). The grade's rst_n minimum is
 therefore 36 clk cycles (6 apb_pclk); a reset counted in clk alone must
 count 36.
+
+15.5 Threshold Swap Guards
+--------------------------
+
+The grade's swap is timed on the parasitics that sign-off extracts from the
+grade's routed layout, which the swap does not change. Its timer reads the
+unswapped layout as follows, against the sign-off figures of run r19, in
+ps:
+
+.. table::
+
+   ===================  =========  ========  ==========
+   View                 Timer      Sign-off  Difference
+   ===================  =========  ========  ==========
+   setup, func SS       +52.7      +54.0     -1.3
+   setup, func TT       +120.4     +120.4    0.0
+   setup, func FF       +153.6     +153.4    +0.2
+   hold, SS             +27.3      +27.3     0.0
+   hold, TT             +16.1      +16.0     0.0
+   hold, FF             +8.3       +8.4      -0.15
+   ===================  =========  ========  ==========
+
+Hold is the same in both modes. The guards below are set in the timer's
+terms. A timer that read setup above sign-off would add the difference to
+the setup guard. This one reads 1.3 ps below, so the guard keeps +10 ps
+with no allowance, and a difference measured on one path is not taken as
+room.
+
+.. table::
+
+   ==============================  ===========  ============================================
+   Check                           Guard        Reason
+   ==============================  ===========  ============================================
+   setup at SS, functional mode    >= +10 ps    the lower of the routed +54.0 ps and +10 ps,
+                                                room for a later metal change
+   setup, other modes and corners  >= 0
+   hold at SS, both modes          >= +27.2 ps  the routed figure of the project's report
+                                                (+27.3 ps at sign-off)
+   hold at TT, both modes          >= +16.0 ps  the routed figure at sign-off
+   hold at FF, both modes          >= +8.2 ps   the routed +8.4 ps at sign-off, which the
+                                                timer reads 0.15 ps lower
+   slew, capacitance and fanout    no fault     as in release 1.3
+   SLVT share, final layout        <= 28%       section 11.7
+   ==============================  ===========  ============================================
+
+Candidates, order and steps are those of section 14.2. A swap on the worst
+path to a failing endpoint is held at its routed master in the next round,
+and so is a swapped register on a clock leaf net of that path: its clock
+pin loads the leaf buffer, so the swap moves the clock arrival of the
+other registers there, an input delay's reference register among them.
+The swap may take three rounds.
