@@ -254,12 +254,16 @@ $(G12_SWAP)/$(TOP)_1200_thresholds.png: $(G12_SWAP_REPORTS)/swaps.tsv eco/eco2_p
 # Leakage against release 1.3
 # ------------------------------------------------------------------------------
 
-g1200-swap-leakage: $(G12_SWAP)/leakage/leakage.txt
+g1200-swap-leakage: $(G12_SWAP)/leakage/leakage.txt $(G12_SWAP)/leakage/routed/leakage.txt
 
 # Release 1.3's figures are read but are no prerequisite, so that the
 # comparison never starts its flow again. The grades differ in period, so
 # the ratio has no target.
 $(G12_SWAP)/leakage/leakage_%.tsv: FUNC_SDC := $(G12_SDC)
+$(G12_SWAP)/leakage/routed/leakage_%.tsv: FUNC_SDC := $(G12_SDC)
 $(G12_SWAP)/leakage/leakage.txt: LEAKAGE_OPTIONS := --before $(ECO2)/leakage/after/leakage.json --no-target
 
 $(eval $(call leakage_rules,$(G12_SWAP)/leakage,$(G12_SWAP_PNR)/6_final.odb,$(G12_SWAP_PNR)/6_final.def,,,$(G12_SWAP_PNR)/6_final.odb))
+
+# The grade's routed layout before the swap
+$(eval $(call leakage_rules,$(G12_SWAP)/leakage/routed,$(G12_PNR)/6_final.odb,$(G12_PNR)/6_final.def,,,))
