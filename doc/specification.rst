@@ -1406,7 +1406,8 @@ measured difference between the swap's timer and sign-off's: a grade that
 routes at a few picoseconds can't keep the 1.0 GHz grade's +20 ps, and the
 +10 ps leave room for a later metal change. Hold floors are the grade's own
 routed figures at each corner, since the top's flat timing reads hold
-inside a block a few picoseconds worse than the block alone.
+inside a block a few picoseconds worse than the block alone. The values are
+given in section 15.5.
 
 15.4 Interfaces and Resets
 --------------------------
@@ -1512,3 +1513,58 @@ passed on the grade's RTL and on its routed netlist, with resets released
 at 29,988 ps after 36 clk and 6 apb_pclk edges, 938 valid beats, 3 reads
 and no fault. The copy of the RTL whose output register keeps
 fwd_out_tvalid through reset failed the same test, as it must.
+
+15.5 Threshold Swap Guards
+--------------------------
+
+The grade's swap is timed on the parasitics that sign-off extracts from the
+grade's routed layout, which the swap does not change. Its timer reads the
+unswapped layout as follows, against the sign-off figures of run r19, in
+ps:
+
+.. table::
+
+   ===================  =========  ========  ==========
+   View                 Timer      Sign-off  Difference
+   ===================  =========  ========  ==========
+   setup, func SS       +52.7      +54.0     -1.3
+   setup, func TT       +120.4     +120.4    0.0
+   setup, func FF       +153.6     +153.4    +0.2
+   hold, SS             +27.3      +27.3     0.0
+   hold, TT             +16.1      +16.0     0.0
+   hold, FF             +8.3       +8.4      -0.15
+   ===================  =========  ========  ==========
+
+Hold is the same in both modes. The guards below are set in the timer's
+terms. A timer that read setup above sign-off would add the difference to
+the setup guard. This one reads 1.3 ps below, so the guard keeps +10 ps
+with no allowance, and a difference measured on one path is not taken as
+room. The difference was measured once, on the layout of run r19
+(``make g1200-swap-start``), since it needs a whole sign-off run of the
+unswapped layout. The hold floors are the unswapped layout's own worst
+hold at each corner, which the swap's timer reads in the same session, so
+that a rebuilt layout brings its own floors.
+
+.. table::
+
+   ==============================  ===========  ============================================
+   Check                           Guard        Reason
+   ==============================  ===========  ============================================
+   setup at SS, functional mode    >= +10 ps    the lower of the routed +54.0 ps and +10 ps,
+                                                room for a later metal change
+   setup, other modes and corners  >= 0
+   hold at SS, both modes          >= routed    the unswapped layout's worst hold at SS
+                                                (+27.3 ps at run r19)
+   hold at TT, both modes          >= routed    the same at TT (+16.1 ps at run r19)
+   hold at FF, both modes          >= routed    the same at FF (+8.3 ps at run r19,
+                                                +8.4 ps at sign-off)
+   slew, capacitance and fanout    no fault     as in release 1.3
+   SLVT share, final layout        <= 28%       section 11.7
+   ==============================  ===========  ============================================
+
+Candidates, order and steps are those of section 14.2. A swap on the worst
+path to a failing endpoint is held at its routed master in the next round,
+and so is a swapped register on a clock leaf net of that path: its clock
+pin loads the leaf buffer, so the swap moves the clock arrival of the
+other registers there, an input delay's reference register among them.
+The swap may take three rounds.

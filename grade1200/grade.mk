@@ -55,8 +55,11 @@ g1200-place: $(G12_SRC)/design.json
 g1200-layout: $(G12_SRC)/design.json
 	$(G12_MAKE) gds
 
-# The grade's layout, reports and threshold check, as make signoff needs them
-g1200-all: g1200-layout g1200-reports g1200-vt-fails
+# The grade's layout, reports and threshold check, its threshold swap, and
+# the port and synchronizer reports of the swapped layout, as make signoff
+# needs them
+g1200-all: g1200-layout g1200-reports g1200-vt-fails g1200-swap-all
+	$(MAKE) --no-print-directory G12_PORT_DB=$(G12_SWAP_PNR)/6_final.odb g1200-ports g1200-ports-fails g1200-sync
 
 # The project's clock and slack reports, one session a mode and corner, and
 # the routed picture
@@ -97,3 +100,17 @@ g1200-trial: $(G12_SRC)/design.json
 	cat $(G12_REPORTS)/trial_paths.txt
 
 include grade1200/ports.mk
+
+# ------------------------------------------------------------------------------
+# Threshold swap of the routed layout
+# ------------------------------------------------------------------------------
+
+include grade1200/swap.mk
+
+.PHONY: g1200-swap-all
+
+# The swap with its guards seen failing, the swapped layout's views, the
+# project's checks, equivalence, threshold maps and leakage
+g1200-swap-all: g1200-swap g1200-swap-fails g1200-swap-layout g1200-swap-views \
+                g1200-swap-timing g1200-swap-masks g1200-swap-check g1200-swap-check-fails \
+                g1200-swap-equivalence g1200-swap-picture g1200-swap-leakage

@@ -11,8 +11,8 @@ patience = 4
 
 [files]
 synth = "build/g1200/synth/pensford_dpd.v"
-def   = "build/g1200/pnr/6_final.def"
-gds   = "build/g1200/pnr/6_final.gds"
+def   = "build/g1200/swap/pnr/6_final.def"
+gds   = "build/g1200/swap/pnr/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
