@@ -51,7 +51,8 @@ g1200-swap-parasitics: $(call G12_SWAP_SPEF,SS)
 
 $(call G12_SWAP_SPEF,SS): $(G12_PNR)/6_final.def $(G12_PNR)/6_final.gds signoff/$(TOP)_1200.toml
 	@mkdir -p $(G12_SWAP)
-	$(SIGNOFF) run signoff/$(TOP)_1200.toml -j $(THREADS) --only parasitics --out $(G12_SWAP_SIGNOFF) \
+	$(SIGNOFF) run signoff/$(TOP)_1200.toml -D layout=$(G12_PNR) -j $(THREADS) --only parasitics \
+	    --out $(G12_SWAP_SIGNOFF) \
 	    > $(G12_SWAP)/signoff-parasitics.log 2>&1; status=$$?; tail -n 3 $(G12_SWAP)/signoff-parasitics.log; \
 	    exit $$status
 	test -s $(call G12_SWAP_SPEF,TT) && test -s $(call G12_SWAP_SPEF,FF)

@@ -9,10 +9,15 @@ design  = "build/g1200/src/design.json"
 # the default time-out to prove reg_rdata[9], as in release 1.2
 patience = 4
 
+# The final layout is the threshold-swapped one. The swap's own timing reads
+# the parasitics of the routed layout, with -D layout=build/g1200/pnr.
+[vars]
+layout = "build/g1200/swap/pnr"
+
 [files]
 synth = "build/g1200/synth/pensford_dpd.v"
-def   = "build/g1200/swap/pnr/6_final.def"
-gds   = "build/g1200/swap/pnr/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
