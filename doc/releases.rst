@@ -602,3 +602,10 @@ made them.
     Paths that the swap slowed have that margin and no more.
 22. The equivalence checker still needs the flag's spare flop under the
     register's name in its copy of the netlist, as for release 1.2.
+23. The testbench of the 1.0 GHz configurations keeps the locked whole-word
+    check of store words read during updates (apb_collide). A word read as
+    two APB accesses can legitimately pair the low half of one fold state
+    with the high half of the next, which that check takes for an error.
+    Seeds 1 to 8 pass at 1.0 ns, but another seed or apb_pclk phase can
+    fail it. The 1.2 GHz grade's testbench takes each half from the state
+    before or after the running fold (run r21).
