@@ -182,7 +182,7 @@ g1200-swap-timing: $(G12_SWAP_PNR)/6_final.odb
 	$(G12_SWAP_MAKE) clocks slack
 
 # Footprint, implant masks and the abstract, each with its failing case
-g1200-swap-masks: g1200-swap-views
+g1200-swap-masks: g1200-swap-views $(BUILD)/views/$(TOP).lef
 	$(G12_SWAP_CHECK_MAKE) eco2-footprint eco2-footprint-fails eco2-gds-layers eco2-gds-layers-fails \
 	    eco2-lef-same eco2-lef-same-fails
 
