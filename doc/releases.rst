@@ -609,3 +609,8 @@ made them.
     Seeds 1 to 8 pass at 1.0 ns, but another seed or apb_pclk phase can
     fail it. The 1.2 GHz grade's testbench takes each half from the state
     before or after the running fold (run r21).
+24. The release 1.3 swap moved the 12 flops of the crossing's six two-flop
+    synchronizers from LVT to RVT, which lengthens their clock-to-output
+    and slows their regeneration. The 1.2 GHz grade's swap does the same
+    (run r23). Neither swap holds synchronizer flops at their routed
+    threshold.

@@ -40,6 +40,7 @@ means that the stage did not produce the figure.
    r20  4bfda11         routed (flow)   +44.0   0       +8.0      5 (derated)  0    12,866  ``r20_utilization_1200.rst``
    r21  f83d53a         testbench runs  --      --      --        --           --   --      ``r21_g1200_testbench.rst``
    r22  81fcedd         port checks     --      --      --        --           --   --      ``r22_g1200_interfaces.rst``
+   r23  0e055cf         grade swap      +10.0*  0       +8.4*     5 (derated)  0    12,866  ``r23_g1200_swap.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -75,4 +76,5 @@ through routing in a build folder of its own. Its slack is the project's
 own extracted report, and its area the routed cell area. It starts at
 54.0% (10,926.5 um2 of cells). Run r21 ran the grade's testbench, with its
 patch, on the layout of r19, and run r22 its port, synchronizer and
-reset checks.
+reset checks. Run r23 is the grade's threshold swap; its figures marked
+* are the swap timer's on sign-off's parasitics.
