@@ -435,10 +435,26 @@ schedule of release 1.2, and is laid out afresh for a clk period of 833 ps
 skew are held to the limits of section 6 (350 ps and 80 ps), so the top
 balances either grade in the same column.
 
-The grade is not released yet. Its layout is routed and judged by the
-sign-off command (run r19), but its threshold swap, its hand-off views and
-the project's checks on its layout are still to come, and the LEF equality
-with release 1.1 is not yet shown.
+The grade is not released yet. Its final layout is the threshold-swapped
+one of run r23, whose LEF abstract is byte-identical to release 1.1's, and
+whose views are in ``build/g1200/swap/views`` after ``make g1200-all``.
+
+The measured figures of the grade's final layout that a top uses are given
+below against release 1.3 (run r23, the project's clock and leakage
+reports).
+
+.. table::
+
+   ==============================  ================  ================
+   Figure                          1.2 GHz grade     Release 1.3
+   ==============================  ================  ================
+   clk insertion SS / TT / FF      281/212/173 ps    see section 6
+   clk skew SS / TT / FF           48/38/32 ps       see section 6
+   port register offset, worst     5.9 ps            --
+   standard-cell leakage SS        365.4 uW          238.7 uW
+   standard-cell leakage TT        40.7 uW           22.6 uW
+   standard-cell leakage FF        25.2 uW           14.4 uW
+   ==============================  ================  ================
 
 The items that differ for the top are listed below.
 
