@@ -1377,7 +1377,11 @@ not close the grade.
    3,160 um2 of macros), as release 1.1 started at 53.9%; speed comes from
    structure and threshold, not from upsizing at synthesis, and the
    synthesis takes its most effort with the area goal, which trades the
-   time to spare for area. The 58% floorplan stop stays.
+   time to spare for area. Its layout estimate prices SLVT at 1% over its
+   twin rather than 4%, since the twins share a footprint, and puts no
+   price on input-pin load, so that the inverters on flop outputs merge
+   into AOI and OAI cells. The grade then starts at 53.98% (10,926.5 um2
+   of cells, run r20). The 58% floorplan stop stays.
 2. A threshold plan. SLVT is placed where slack needs it, and is held to
    the 28% of section 11.7: the threshold report runs after placement
    repair, clock tree repair and routing repair, and each stage stops
