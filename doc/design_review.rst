@@ -427,8 +427,8 @@ and what is still open.
      - The four runs go one after another; builds overlap only where
        their peak memory was measured.
      - make signoff builds the four layouts and runs the four
-       configurations one after another. Its whole time from a fresh
-       clone is not measured yet.
+       configurations one after another: 3 h 47 min from a fresh
+       clone, at most 20.8 GB in use (run r24).
    * - 23
      - At 833 ps, 32 clk cycles are 26.7 ns, under 6 apb_pclk (30 ns) and
        under the rst_n path count (27.5 ns).
