@@ -1522,53 +1522,71 @@ fwd_out_tvalid through reset failed the same test, as it must.
 --------------------------
 
 The grade's swap is timed on the parasitics that sign-off extracts from the
-grade's routed layout, which the swap does not change. Its timer reads the
-unswapped layout as follows, against the sign-off figures of run r19, in
-ps:
+grade's routed layout, which the swap does not change. Its timing check
+applies the swaps, reads those parasitics and then the constraints, one
+mode and corner a session, as sign-off does. The order matters because the
+port budgets take as reference the register nearest the mean clock arrival
+at the moment the constraints are read. Read before the parasitics and the
+swaps, as the release 1.3 check still does, that register and its arrival
+came from an unannotated and unswapped clock tree. On the swapped grade of
+run r24 the check then read hold at FF as +8.37 ps where sign-off read
++5.1 ps, and on the routed layout +6.8 ps where sign-off reads +2.4 ps
+(run r27).
+
+In that order the timer reads the unswapped layout of run r27 as follows,
+against a sign-off run of the same layout, in ps. Hold is the same in
+both modes.
 
 .. table::
 
    ===================  =========  ========  ==========
    View                 Timer      Sign-off  Difference
    ===================  =========  ========  ==========
-   setup, func SS       +52.7      +54.0     -1.3
-   setup, func TT       +120.4     +120.4    0.0
-   setup, func FF       +153.6     +153.4    +0.2
-   hold, SS             +27.3      +27.3     0.0
-   hold, TT             +16.1      +16.0     0.0
-   hold, FF             +8.3       +8.4      -0.15
+   setup, func SS       +50.3      +50.4     -0.1
+   setup, func TT       +122.4     +123.8    -1.4
+   setup, func FF       +157.6     +156.5    +1.0
+   hold, SS             +25.4      +25.4     0.0
+   hold, TT             +14.1      +15.5     -1.4
+   hold, FF             +3.5       +2.4      +1.0
    ===================  =========  ========  ==========
 
-Hold is the same in both modes. The guards below are set in the timer's
-terms. A timer that read setup above sign-off would add the difference to
-the setup guard. This one reads 1.3 ps below, so the guard keeps +10 ps
-with no allowance, and a difference measured on one path is not taken as
-room. The difference was measured once, on the layout of run r19
-(``make g1200-swap-start``), since it needs a whole sign-off run of the
-unswapped layout. The hold floors are the unswapped layout's own worst
-hold at each corner, which the swap's timer reads in the same session, so
-that a rebuilt layout brings its own floors.
+The remaining differences of up to 1.4 ps come from the choice of the
+reference register among those within a picosecond of the mean, and from
+the driver that sign-off puts on the clock ports. The guards below are set
+in the timer's terms. Where the timer reads above sign-off, the difference
+is added to the guard, which applies to hold at FF. Setup at SS reads
+0.1 ps below sign-off, so it keeps +10 ps with no allowance, and a
+difference measured on one path is not taken as room. The difference is
+measured by ``make g1200-swap-start`` against a whole sign-off run of the
+unswapped layout, which a fresh build does not have. The hold floors are
+the unswapped layout's own worst hold in each mode and corner, from a
+session of the same check without swaps, so that a rebuilt layout brings
+its own floors.
 
 .. table::
 
-   ==============================  ===========  ============================================
-   Check                           Guard        Reason
-   ==============================  ===========  ============================================
-   setup at SS, functional mode    >= +10 ps    the lower of the routed +54.0 ps and +10 ps,
-                                                room for a later metal change
+   ==============================  ============  ============================================
+   Check                           Guard         Reason
+   ==============================  ============  ============================================
+   setup at SS, functional mode    >= +10 ps     the lower of the routed +50.4 ps and +10 ps,
+                                                 room for a later metal change
    setup, other modes and corners  >= 0
-   hold at SS, both modes          >= routed    the unswapped layout's worst hold at SS
-                                                (+27.3 ps at run r19)
-   hold at TT, both modes          >= routed    the same at TT (+16.1 ps at run r19)
-   hold at FF, both modes          >= routed    the same at FF (+8.3 ps at run r19,
-                                                +8.4 ps at sign-off)
-   slew, capacitance and fanout    no fault     as in release 1.3
-   SLVT share, final layout        <= 28%       section 11.7
-   ==============================  ===========  ============================================
+   hold at SS, both modes          >= routed     the unswapped layout's worst hold at SS
+                                                 (+25.4 ps in run r27)
+   hold at TT, both modes          >= routed     the same at TT (+14.1 ps)
+   hold at FF, both modes          >= routed     the same at FF (+3.5 ps), plus the 1.0 ps
+                                   + 1.0 ps      that the timer reads over sign-off
+   synchronizer stages             routed        each of the 16 stages keeps the master of
+                                   master        the routed layout, whose threshold meets
+                                                 the MTBF requirement of section 15.6
+   slew, capacitance and fanout    no fault      as in release 1.3
+   SLVT share, final layout        <= 28%        section 11.7
+   ==============================  ============  ============================================
 
 Candidates, order and steps are those of section 14.2. A swap on the worst
 path to a failing endpoint is held at its routed master in the next round,
 and so is a swapped register on a clock leaf net of that path: its clock
 pin loads the leaf buffer, so the swap moves the clock arrival of the
 other registers there, an input delay's reference register among them.
-The swap may take three rounds.
+The synchronizer stages are held from the first round. The swap may take
+three rounds.

@@ -105,9 +105,10 @@ eco2_check = ECO_START_DB=$(ECO2_START) ECO_SPEF=$(call ECO2_SPEF,$(3)) ECO_TWIN
              ECO_CORNER=$(3) ECO_CHECK=$(4) \
              ECO_SETUP_GUARD=$$(test $(2)_$(3) = func_SS && echo $(ECO2_SETUP_GUARD) || echo $(ECO2_SETUP_OTHER)) \
              ECO_HOLD_GUARD=$$(case $(3) in (SS) echo $(ECO2_HOLD_SS);; (TT) echo $(ECO2_HOLD_TT);; (*) echo $(ECO2_HOLD_FF);; esac) \
-             $(call route_step,eco/eco2_timing.tcl,$(basename $(4)).log)
+             $(call route_step,$(ECO2_TIMING),$(basename $(4)).log)
 
-ECO2_VIEWS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+ECO2_TIMING := eco/eco2_timing.tcl
+ECO2_VIEWS  := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
 STAMP_eco2_swap := $(ECO2_START) $(call ECO2_SPEF,SS) $(ECO2_TWINS) $(SDC_FILES) $(SHIFT_SDC) \
                    flow/config.tcl flow/corners.tcl eco/eco2_twins.tcl eco/eco2_swap.tcl eco/eco2_timing.tcl
@@ -122,6 +123,7 @@ eco2-swap: $(ECO2_REPORTS)/swaps.tsv
 define eco2_rounds
 @rm -rf $(ECO2_REPORTS) && mkdir -p $(ECO2_REPORTS) $(ECO2_PNR)/logs
 @echo "# instances held at their 1.2 master" > $(ECO2_REPORTS)/held.txt
+$(if $(ECO2_HELD_START),cat $(ECO2_HELD_START) >> $(ECO2_REPORTS)/held.txt)
 for round in $$(seq 1 $(ECO2_ROUNDS)); do \
     $(call eco2_swap,$$round) || exit 1; \
     grep '^swap:' $(ECO2_PNR)/logs/eco2_swap_$$round.log; \

@@ -11,15 +11,17 @@ G12_SWAP_SIGNOFF  := $(G12_SWAP)/signoff-parasitics
 G12_SWAP_SPEF      = $(G12_SWAP_SIGNOFF)/parasitics/$(1).spef
 G12_SWAP_SDC      := $(G12_SDC) constraints/func.sdc $(wildcard constraints/*.tcl) $(SHIFT_SDC)
 
-# Guards in ps, in the swap timer's terms. The timer read setup at SS 1.3 ps
-# under sign-off on the layout of run r19 (g1200-swap-start), so setup keeps
-# the +10 ps of the specification with no allowance. Each hold floor is the
-# unswapped layout's own worst hold at that corner ("start"), so that a
-# rebuilt layout brings its own floors.
+# Guards in ps, in the swap timer's terms. On the routed layout of run r27
+# the timer read setup at SS 0.1 ps under sign-off (g1200-swap-start), so
+# setup keeps the +10 ps of the specification with no allowance. Each hold
+# floor is the unswapped layout's own worst hold in that mode and corner
+# ("start"), from the floor session, so that a rebuilt layout brings its own
+# floors. The timer read hold at FF 1.0 ps over sign-off, which that floor
+# adds.
 G12_SWAP_SETUP    := 10.0
 G12_SWAP_HOLD_SS  := start
 G12_SWAP_HOLD_TT  := start
-G12_SWAP_HOLD_FF  := start
+G12_SWAP_HOLD_FF  := start+1.0
 
 .PHONY: g1200-swap-parasitics g1200-swap-start g1200-swap g1200-swap-fails g1200-swap-layout \
         g1200-swap-views g1200-swap-timing g1200-swap-masks g1200-swap-check g1200-swap-check-fails \
@@ -31,7 +33,7 @@ G12_SWAP_HOLD_FF  := start
 
 STAMP_g1200_swap   := $(G12_SWAP_START) $(call G12_SWAP_SPEF,SS) $(ECO2_TWINS) $(G12_SWAP_SDC) \
                       flow/config.tcl $(G12_OVERLAY) flow/corners.tcl eco/eco2_twins.tcl eco/eco2_swap.tcl \
-                      eco/eco2_timing.tcl
+                      grade1200/swap_timing.tcl
 STAMP_g1200_finish := $(G12_SWAP_START) $(G12_SWAP_REPORTS)/swaps.tsv $(ECO2_TWINS) flow/config.tcl \
                       $(G12_OVERLAY) eco/eco2_twins.tcl eco/eco2_finish.tcl
 
@@ -61,9 +63,11 @@ $(call G12_SWAP_SPEF,SS): $(G12_PNR)/6_final.def $(G12_PNR)/6_final.gds signoff/
 # Swap rounds with the grade's guards
 # ------------------------------------------------------------------------------
 
-# The release 1.3 rules and scripts run here on the grade's layout, its
-# parasitics, constraints and guards
-G12_SWAP_RULES := $(G12_SWAP_REPORTS)/swaps.tsv $(G12_SWAP)/start/passed $(G12_SWAP)/checks/swap_broken/failed
+# The release 1.3 rules and swap session run here on the grade's layout,
+# its parasitics, constraints and guards, with the grade's own timing check
+G12_SWAP_FLOORS := $(G12_SWAP)/floors
+G12_SWAP_RULES  := $(G12_SWAP_REPORTS)/swaps.tsv $(G12_SWAP_FLOORS)/check.txt $(G12_SWAP)/start/passed \
+                   $(G12_SWAP)/checks/swap_broken/failed
 
 $(G12_SWAP_RULES): ECO2_START       := $(G12_SWAP_START)
 $(G12_SWAP_RULES): ECO2_SIGNOFF     := $(G12_SWAP_SIGNOFF)
@@ -76,6 +80,30 @@ $(G12_SWAP_RULES): ECO2_HOLD_TT     := $(G12_SWAP_HOLD_TT)
 $(G12_SWAP_RULES): ECO2_HOLD_FF     := $(G12_SWAP_HOLD_FF)
 $(G12_SWAP_RULES): FUNC_SDC         := $(G12_SDC)
 $(G12_SWAP_RULES): FLOW_OVERLAY     := $(G12_OVERLAY)
+$(G12_SWAP_RULES): ECO2_TIMING      := grade1200/swap_timing.tcl
+$(G12_SWAP_RULES): ECO2_HELD_START  := $(G12_SWAP_FLOORS)/synchronizers.txt
+$(G12_SWAP_RULES): export ECO_FLOORS  := $(G12_SWAP_FLOORS)/check.txt
+
+# The unswapped layout timed in every mode and corner with report-only
+# guards. Its hold figures are the floors, and its synchronizer stages are
+# held at their routed masters from the first round.
+$(G12_SWAP_FLOORS)/check.txt: ECO2_SETUP_GUARD := -1000
+$(G12_SWAP_FLOORS)/check.txt: ECO2_SETUP_OTHER := -1000
+$(G12_SWAP_FLOORS)/check.txt: ECO2_HOLD_SS     := -1000
+$(G12_SWAP_FLOORS)/check.txt: ECO2_HOLD_TT     := -1000
+$(G12_SWAP_FLOORS)/check.txt: ECO2_HOLD_FF     := -1000
+$(G12_SWAP_FLOORS)/check.txt: $(G12_SWAP_STAMPS)/g1200_swap.sum
+	@rm -rf $(@D) && mkdir -p $(@D)
+	echo "# instance	master before	master after	steps	class" > $(@D)/no_swaps.tsv
+	for view in $(ECO2_VIEWS); do \
+	    mode=$${view%_*}; corner=$${view#*_}; \
+	    ECO_SYNC_LIST=$(@D)/synchronizers.txt \
+	        $(call eco2_check,$(@D)/no_swaps.tsv,$${mode},$${corner},$(@D)/check_$$view.txt) || exit 1; \
+	done
+	test "$$(grep -c . $(@D)/synchronizers.txt)" -eq 16
+	cat $(foreach view,$(ECO2_VIEWS),$(@D)/check_$(view).txt) > $@.new
+	! grep -q '^FAIL' $@.new
+	mv $@.new $@
 
 # The unswapped layout timed in every mode and corner, with its figures set
 # against a whole sign-off run of that layout, which a fresh build does not
@@ -84,28 +112,22 @@ G12_SWAP_SIGNOFF_REPORT ?= $(G12)/signoff/report.json
 
 g1200-swap-start: $(G12_SWAP)/start/passed
 
-$(G12_SWAP)/start/passed: $(G12_SWAP_STAMPS)/g1200_swap.sum scripts/timer_offset.py
+$(G12_SWAP)/start/passed: $(G12_SWAP_FLOORS)/check.txt scripts/timer_offset.py
 	@rm -rf $(@D) && mkdir -p $(@D)
-	echo "# instance	master before	master after	steps	class" > $(@D)/no_swaps.tsv
-	for view in $(ECO2_VIEWS); do \
-	    mode=$${view%_*}; corner=$${view#*_}; \
-	    $(call eco2_check,$(@D)/no_swaps.tsv,$${mode},$${corner},$(@D)/check_$$view.txt) || exit 1; \
-	done
-	cat $(foreach view,$(ECO2_VIEWS),$(@D)/check_$(view).txt) > $(@D)/check.txt
-	python3 scripts/timer_offset.py --check $(@D)/check.txt --signoff $(G12_SWAP_SIGNOFF_REPORT) \
-	    > $(@D)/offset.txt
+	python3 scripts/timer_offset.py --check $< --signoff $(G12_SWAP_SIGNOFF_REPORT) > $(@D)/offset.txt
 	cat $(@D)/offset.txt
-	! grep -q '^FAIL' $(@D)/check.txt
 	@touch $@
 
 g1200-swap: $(G12_SWAP_REPORTS)/swaps.tsv
 
-$(G12_SWAP_REPORTS)/swaps.tsv: $(G12_SWAP_STAMPS)/g1200_swap.sum
+$(G12_SWAP_REPORTS)/swaps.tsv: $(G12_SWAP_STAMPS)/g1200_swap.sum $(G12_SWAP_FLOORS)/check.txt
 	$(eco2_rounds)
 
 # Guards over the swapped layout's own slack must fail and name swaps to
 # undo: setup at SS in the functional mode, setup of the other views at TT
-# in the functional mode, and the hold floor of each corner
+# in the functional mode, and the hold floor of each corner. The swap list
+# with every synchronizer stage moved off its routed threshold must fail on
+# those 16 stages.
 G12_SWAP_BROKEN := $(G12_SWAP)/checks/swap_broken
 
 g1200-swap-fails: $(G12_SWAP_BROKEN)/failed
@@ -115,7 +137,7 @@ $(G12_SWAP_BROKEN)/failed: ECO2_SETUP_OTHER := 200.0
 $(G12_SWAP_BROKEN)/failed: ECO2_HOLD_SS     := 40.0
 $(G12_SWAP_BROKEN)/failed: ECO2_HOLD_TT     := 30.0
 $(G12_SWAP_BROKEN)/failed: ECO2_HOLD_FF     := 20.0
-$(G12_SWAP_BROKEN)/failed: $(G12_SWAP_REPORTS)/swaps.tsv eco/eco2_timing.tcl
+$(G12_SWAP_BROKEN)/failed: $(G12_SWAP_REPORTS)/swaps.tsv grade1200/swap_timing.tcl
 	@rm -rf $(@D) && mkdir -p $(@D)
 	for view in func_SS func_TT shift_TT shift_FF; do \
 	    mode=$${view%_*}; corner=$${view#*_}; \
@@ -129,6 +151,13 @@ $(G12_SWAP_BROKEN)/failed: $(G12_SWAP_REPORTS)/swaps.tsv eco/eco2_timing.tcl
 	grep -q 'min below guard' $(@D)/check_func_SS.txt
 	grep -q 'min below guard' $(@D)/check_shift_TT.txt
 	grep -q 'min below guard' $(@D)/check_shift_FF.txt
+	awk -F '\t' '{ twin = $$2; if (!sub(/_(SL|L)$$/, "_R", twin)) sub(/_R$$/, "_L", twin); \
+	               print $$1 "\t" $$2 "\t" twin "\t1\tflop" }' \
+	    $(G12_SWAP_FLOORS)/synchronizers.txt | cat $< - > $(@D)/sync_swaps.tsv
+	$(call eco2_check,$(@D)/sync_swaps.tsv,func,TT,$(@D)/check_sync_func_TT.txt)
+	grep -v '^undo ' $(@D)/check_sync_func_TT.txt
+	grep -q 'synchronizer faults *16 stages off their routed masters' $(@D)/check_sync_func_TT.txt
+	test "$$(grep -A1 '^synchronizer ' $(@D)/check_sync_func_TT.txt | grep -c '^undo ')" -eq 16
 	@touch $@
 
 # ------------------------------------------------------------------------------
