@@ -11,9 +11,9 @@ G12_SDC      := constraints/func_1200.sdc
 G12_OVERLAY  := grade1200/flow.tcl
 # The grade's own cycle-exact RTL patches, applied after those of release 1.2
 G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
-# The grade's testbench patch, applied last (its hunks name the cases that
-# asked for them)
-G12_TB_PATCH := grade1200/tb.patch
+# The grade's testbench patches, applied last and in this order (their hunks
+# name the cases that asked for them)
+G12_TB_PATCH := grade1200/tb.patch grade1200/tb_update.patch
 G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 
 .PHONY: g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails g1200-ci g1200-all g1200-trial
