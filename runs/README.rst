@@ -42,6 +42,7 @@ means that the stage did not produce the figure.
    r22  81fcedd         port checks     --      --      --        --           --   --      ``r22_g1200_interfaces.rst``
    r23  0e055cf         grade swap      +10.0*  0       +8.4*     5 (derated)  0    12,866  ``r23_g1200_swap.rst``
    r24  0e055cf         whole sign-off  +10.0   0       +5.1      5 (derated)  0    12,866  ``r24_signoff_four.rst``
+   r25  4494451         testbench runs  --      --      --        --           --   --      ``r25_g1200_update_time.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
