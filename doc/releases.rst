@@ -614,3 +614,9 @@ made them.
     and slows their regeneration. The 1.2 GHz grade's swap does the same
     (run r23). Neither swap holds synchronizer flops at their routed
     threshold.
+25. The testbench of the 1.0 GHz configurations keeps the locked measure of
+    the workload run's update and solve times, which polls STATUS and so
+    reads each within one poll period. Its figure is 198 at each of 12
+    apb_pclk phases at 1.0 ns (run r25). The 1.2 GHz grade's testbench
+    takes the stride from the specification's schedule of an update and a
+    written solve, and keeps the polled times as a check (run r25).
