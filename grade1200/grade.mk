@@ -16,7 +16,7 @@ G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
 G12_TB_PATCH := grade1200/tb.patch grade1200/tb_update.patch
 G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 
-.PHONY: g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails g1200-ci g1200-all g1200-trial
+.PHONY: signoff-1200 g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails g1200-ci g1200-all g1200-trial
 
 # ------------------------------------------------------------------------------
 # Sources: release 1.2 (the eco/ patches) and the grade's patches
@@ -60,6 +60,11 @@ g1200-layout: $(G12_SRC)/design.json
 # needs them
 g1200-all: g1200-layout g1200-reports g1200-vt-fails g1200-swap-all
 	$(MAKE) --no-print-directory G12_PORT_DB=$(G12_SWAP_PNR)/6_final.odb g1200-ports g1200-ports-fails g1200-sync
+
+# The grade's sign-off alone, with release 1.1's abstract and release 1.3's
+# leakage built for the grade's comparisons
+signoff-1200: all views eco2-leakage g1200-all
+	$(call signoff_config,$(TOP)_1200)
 
 # The project's clock and slack reports, one session a mode and corner, and
 # the routed picture

@@ -16,12 +16,11 @@ G12_SWAP_SDC      := $(G12_SDC) constraints/func.sdc $(wildcard constraints/*.tc
 # setup keeps the +10 ps of the specification with no allowance. Each hold
 # floor is the unswapped layout's own worst hold in that mode and corner
 # ("start"), from the floor session, so that a rebuilt layout brings its own
-# floors. The timer read hold at FF 1.0 ps over sign-off, which that floor
-# adds.
+# floors.
 G12_SWAP_SETUP    := 10.0
 G12_SWAP_HOLD_SS  := start
 G12_SWAP_HOLD_TT  := start
-G12_SWAP_HOLD_FF  := start+1.0
+G12_SWAP_HOLD_FF  := start
 
 .PHONY: g1200-swap-parasitics g1200-swap-start g1200-swap g1200-swap-fails g1200-swap-layout \
         g1200-swap-views g1200-swap-timing g1200-swap-masks g1200-swap-check g1200-swap-check-fails \
@@ -64,7 +63,10 @@ $(call G12_SWAP_SPEF,SS): $(G12_PNR)/6_final.def $(G12_PNR)/6_final.gds signoff/
 # ------------------------------------------------------------------------------
 
 # The release 1.3 rules and swap session run here on the grade's layout,
-# its parasitics, constraints and guards, with the grade's own timing check
+# its parasitics, constraints and guards, with the grade's own timing check.
+# A flop swap moves the clock arrivals and so the port budgets' reference
+# register, which no undo on a failing path follows, and the rounds may take
+# longer to settle than release 1.3's.
 G12_SWAP_FLOORS := $(G12_SWAP)/floors
 G12_SWAP_RULES  := $(G12_SWAP_REPORTS)/swaps.tsv $(G12_SWAP_FLOORS)/check.txt $(G12_SWAP)/start/passed \
                    $(G12_SWAP)/checks/swap_broken/failed
@@ -82,6 +84,7 @@ $(G12_SWAP_RULES): FUNC_SDC         := $(G12_SDC)
 $(G12_SWAP_RULES): FLOW_OVERLAY     := $(G12_OVERLAY)
 $(G12_SWAP_RULES): ECO2_TIMING      := grade1200/swap_timing.tcl
 $(G12_SWAP_RULES): ECO2_HELD_START  := $(G12_SWAP_FLOORS)/synchronizers.txt
+$(G12_SWAP_RULES): ECO2_ROUNDS      := 5
 $(G12_SWAP_RULES): export ECO_FLOORS  := $(G12_SWAP_FLOORS)/check.txt
 
 # The unswapped layout timed in every mode and corner with report-only
