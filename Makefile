@@ -416,3 +416,4 @@ clean:
 include eco/eco1.mk
 include eco/eco2.mk
 include grade1200/grade.mk
+include metastability/metastability.mk
