@@ -33,6 +33,7 @@ CASES = [
 
 # Stimulus in ps
 RAMP = 25.0                 # 0 to 100 %, so 20 ps from 10 to 90 %
+DATA_SETTLE = 5.0
 CLK_FIRST = 20.0
 CLK_FALL = 150.0
 CLK_EDGE = 300.0
@@ -156,6 +157,7 @@ def deck(case, offset):
         "clk_top": seconds(CLK_EDGE + RAMP),
         "data_from": f"{vdd if case['input'] == 'SETN' else low:g}",
         "data_to": f"{vdd if case['input'] == 'SETN' else high:g}",
+        "data_settle": seconds(DATA_SETTLE),
         "data_start": seconds(edge - RAMP / 2),
         "data_end": seconds(edge + RAMP / 2),
         "setn_from": f"{low if case['input'] == 'SETN' else vdd:g}",
