@@ -122,7 +122,7 @@ def main():
 
     mvg = args.runs / "picture.mvg"
     mvg.write_text("\n".join(draw) + "\n")
-    result = subprocess.run([args.image, f"mvg:{mvg}", "-colors", "64", str(args.out)],
+    result = subprocess.run([args.image, f"mvg:{mvg}", "-colors", "64", "-strip", str(args.out)],
                             capture_output=True, text=True)
     mvg.unlink()
     if result.returncode != 0 or not args.out.exists():
