@@ -42,6 +42,7 @@ means that the stage did not produce the figure.
    r22  81fcedd         port checks     --      --      --        --           --   --      ``r22_g1200_interfaces.rst``
    r23  0e055cf         grade swap      +10.0*  0       +8.4*     5 (derated)  0    12,866  ``r23_g1200_swap.rst``
    r24  0e055cf         whole sign-off  +10.0   0       +5.1      5 (derated)  0    12,866  ``r24_signoff_four.rst``
+   r26  bcedcfb         flop sweeps     --      --      --        --           --   --      ``r26_metastability.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -80,3 +81,5 @@ patch, on the layout of r19, and run r22 its port, synchronizer and
 reset checks. Run r23 is the grade's threshold swap; its figures marked
 * are the swap timer's on sign-off's parasitics. Run r24 is make signoff of
 all four layouts from a fresh clone; its row gives the grade's figures.
+Run r26 builds no layout. It simulates the synchronizer flops at transistor
+level for the tau and T0 that the MTBF needs.
