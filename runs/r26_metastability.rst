@@ -173,6 +173,11 @@ and that of the SETN release about 30 ps.
 5 Repeatability and Limits
 --------------------------
 
+A second full ``make metastability`` in another checkout of the same
+scripts, on the same machine, gave all 45 sweep files byte for byte and
+the same table (15 min 30 s). The figures are therefore deterministic, and
+the spread below comes from changes to the stimulus alone.
+
 An earlier sweep differed from this one only in that D already held its
 starting value at the operating point. Where the waveforms of a case were
 otherwise the same (D rising and SETN, 27 cases), only the time steps fell
