@@ -417,3 +417,4 @@ include eco/eco1.mk
 include eco/eco2.mk
 include grade1200/grade.mk
 include metastability/metastability.mk
+include metastability/mtbf.mk

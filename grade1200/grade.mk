@@ -59,7 +59,8 @@ g1200-layout: $(G12_SRC)/design.json
 # the port and synchronizer reports of the swapped layout, as make signoff
 # needs them
 g1200-all: g1200-layout g1200-reports g1200-vt-fails g1200-swap-all
-	$(MAKE) --no-print-directory G12_PORT_DB=$(G12_SWAP_PNR)/6_final.odb g1200-ports g1200-ports-fails g1200-sync
+	$(MAKE) --no-print-directory G12_PORT_DB=$(G12_SWAP_PNR)/6_final.odb g1200-ports g1200-ports-fails g1200-sync \
+	    g1200-sync-fails
 
 # The grade's sign-off alone, with release 1.1's abstract and release 1.3's
 # leakage built for the grade's comparisons

@@ -9,7 +9,7 @@ G12_PORT_DB    ?= $(G12_PNR)/6_final.odb
 G12_PORT_SPEF  ?= $(G12_PNR)/6_final.spef
 G12_PORT_LIMIT := 41.65
 
-.PHONY: g1200-ports g1200-ports-fails g1200-sync
+.PHONY: g1200-ports g1200-ports-fails g1200-sync g1200-sync-fails
 
 port_registers = PNR_DIR=$(G12_PNR) FUNC_SDC=$(G12_SDC) PORT_DB=$(G12_PORT_DB) \
                  PORT_SPEF=$(G12_PORT_SPEF) PORT_LIMIT=$(1) PORT_REPORT=$(2)/port_registers.txt \
@@ -35,10 +35,14 @@ g1200-ports-fails: $(G12_PORT_DB) $(G12_PORT_SPEF) $(G12_SDC) scripts/port_regis
 # Synchronizers: settling time and MTBF
 # ------------------------------------------------------------------------------
 
-g1200-sync: $(G12_PORT_DB) $(G12_PORT_SPEF) $(G12_SDC) scripts/sync_timing.tcl scripts/sync_mtbf.py
-	@mkdir -p $(G12_PORTS)
-	PNR_DIR=$(G12_PNR) FUNC_SDC=$(G12_SDC) SYNC_DB=$(G12_PORT_DB) SYNC_SPEF=$(G12_PORT_SPEF) \
-	SYNC_TABLE=$(G12_PORTS)/sync_timing.tsv \
-	    $(call route_step,scripts/sync_timing.tcl,$(G12_PORTS)/sync_timing.log)
-	python3 scripts/sync_mtbf.py --timing $(G12_PORTS)/sync_timing.tsv \
-	    --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(G12_PORTS)/sync_mtbf.txt
+g1200-sync: $(G12_PORT_DB) $(G12_PORT_SPEF) $(G12_SDC) scripts/sync_timing.tcl scripts/sync_mtbf.py \
+    $(MTBF_MEASURED)
+	$(call sync_settle,$(G12_PORT_DB),$(G12_PORT_SPEF),$(G12_SDC),$(G12_PNR),$(G12_PORTS))
+	python3 scripts/sync_mtbf.py --timing $(G12_PORTS)/sync_timing.tsv --metastability $(MTBF_MEASURED) \
+	    --layout grade --enforce --out $(G12_PORTS)/sync_mtbf.txt
+
+# A requirement of 1e300 years must stop the report
+g1200-sync-fails: g1200-sync
+	! python3 scripts/sync_mtbf.py --timing $(G12_PORTS)/sync_timing.tsv --metastability $(MTBF_MEASURED) \
+	    --layout grade --enforce --required-years 1e300 --out $(G12_PORTS)/sync_mtbf_broken.txt
+	grep -q '^FAIL  SS  column MTBF' $(G12_PORTS)/sync_mtbf_broken.txt

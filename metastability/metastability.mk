@@ -14,7 +14,12 @@ VERILOG_A    ?= openvaf
 
 .PHONY: metastability metastability-fails
 
-metastability: $(META_TABLE) $(META_PICTURE)
+# The committed table is the input of the MTBF reports, so it is written
+# here alone and never made by a rule that a report could start
+metastability: $(META_RUNS)/done metastability/fit.py metastability/picture.py
+	python3 metastability/fit.py --runs $(META_RUNS) --out $(META_TABLE)
+	python3 metastability/picture.py --runs $(META_RUNS) --table $(META_TABLE) --corner SS \
+	    --image $(IMAGE) --out $(META_PICTURE)
 
 # ------------------------------------------------------------------------------
 # Compiled transistor model and sweeps
@@ -34,17 +39,6 @@ $(META_RUNS)/done: metastability/sweep.py metastability/flop.cir $(META)/bsimcmg
 	$(SPICE) --version | grep -m1 ngspice > $(META)/versions.txt
 	$(VERILOG_A) --version >> $(META)/versions.txt
 	@touch $@
-
-# ------------------------------------------------------------------------------
-# Table and picture
-# ------------------------------------------------------------------------------
-
-$(META_TABLE): $(META_RUNS)/done metastability/fit.py
-	python3 metastability/fit.py --runs $(META_RUNS) --out $@
-
-$(META_PICTURE): $(META_TABLE) metastability/picture.py
-	python3 metastability/picture.py --runs $(META_RUNS) --table $(META_TABLE) --corner SS \
-	    --image $(IMAGE) --out $@
 
 # A sweep with a line cut short must stop the fit
 metastability-fails: $(META_RUNS)/done

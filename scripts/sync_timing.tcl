@@ -5,6 +5,9 @@
 source [file join [file dirname [info script]] .. flow config.tcl]
 read_db $::env(SYNC_DB)
 set timing_corners {SS TT FF}
+if {[info exists ::env(SYNC_CORNER)]} {
+  set timing_corners [list $::env(SYNC_CORNER)]
+}
 source [file join [file dirname [info script]] .. flow corners.tcl]
 read_spef $::env(SYNC_SPEF)
 
