@@ -126,6 +126,7 @@ define eco2_rounds
 $(if $(ECO2_HELD_START),cat $(ECO2_HELD_START) >> $(ECO2_REPORTS)/held.txt)
 for round in $$(seq 1 $(ECO2_ROUNDS)); do \
     $(call eco2_swap,$$round) || exit 1; \
+    $(if $(ECO2_FORCED),cat $(ECO2_FORCED) >> $(ECO2_REPORTS)/swaps_$$round.tsv; )\
     grep '^swap:' $(ECO2_PNR)/logs/eco2_swap_$$round.log; \
     for view in $(ECO2_VIEWS); do \
         mode=$${view%_*}; corner=$${view#*_}; \

@@ -22,6 +22,11 @@ G12_SWAP_HOLD_SS  := start
 G12_SWAP_HOLD_TT  := start
 G12_SWAP_HOLD_FF  := start
 
+# Every synchronizer stage in LVT, which meets the specification's MTBF
+# requirement where RVT does not (section 15.6). The reset synchronizers'
+# stages are routed in RVT and are moved to LVT in every round.
+G12_SWAP_SYNC_VT  := L
+
 .PHONY: g1200-swap-parasitics g1200-swap-start g1200-swap g1200-swap-fails g1200-swap-layout \
         g1200-swap-views g1200-swap-timing g1200-swap-masks g1200-swap-check g1200-swap-check-fails \
         g1200-swap-equivalence g1200-swap-picture g1200-swap-leakage
@@ -84,12 +89,14 @@ $(G12_SWAP_RULES): FUNC_SDC         := $(G12_SDC)
 $(G12_SWAP_RULES): FLOW_OVERLAY     := $(G12_OVERLAY)
 $(G12_SWAP_RULES): ECO2_TIMING      := grade1200/swap_timing.tcl
 $(G12_SWAP_RULES): ECO2_HELD_START  := $(G12_SWAP_FLOORS)/synchronizers.txt
+$(G12_SWAP_RULES): ECO2_FORCED      := $(G12_SWAP_FLOORS)/sync_forced.tsv
 $(G12_SWAP_RULES): ECO2_ROUNDS      := 5
 $(G12_SWAP_RULES): export ECO_FLOORS  := $(G12_SWAP_FLOORS)/check.txt
+$(G12_SWAP_REPORTS)/swaps.tsv $(G12_SWAP)/checks/swap_broken/failed: export ECO_SYNC_VT := $(G12_SWAP_SYNC_VT)
 
 # The unswapped layout timed in every mode and corner with report-only
-# guards. Its hold figures are the floors, and its synchronizer stages are
-# held at their routed masters from the first round.
+# guards. Its hold figures are the floors. Its synchronizer stages are held
+# from the swap session, and those off the allowed threshold are moved to it.
 $(G12_SWAP_FLOORS)/check.txt: ECO2_SETUP_GUARD := -1000
 $(G12_SWAP_FLOORS)/check.txt: ECO2_SETUP_OTHER := -1000
 $(G12_SWAP_FLOORS)/check.txt: ECO2_HOLD_SS     := -1000
@@ -100,10 +107,15 @@ $(G12_SWAP_FLOORS)/check.txt: $(G12_SWAP_STAMPS)/g1200_swap.sum
 	echo "# instance	master before	master after	steps	class" > $(@D)/no_swaps.tsv
 	for view in $(ECO2_VIEWS); do \
 	    mode=$${view%_*}; corner=$${view#*_}; \
-	    ECO_SYNC_LIST=$(@D)/synchronizers.txt \
+	    ECO_SYNC_LIST=$(@D)/synchronizers.txt ECO_SYNC_VT= \
 	        $(call eco2_check,$(@D)/no_swaps.tsv,$${mode},$${corner},$(@D)/check_$$view.txt) || exit 1; \
 	done
 	test "$$(grep -c . $(@D)/synchronizers.txt)" -eq 16
+	awk -F '\t' '{ vt = $$2; sub(/.*_/, "", vt); if (index(" $(G12_SWAP_SYNC_VT) ", " " vt " ") == 0) { \
+	               twin = $$2; sub(/_[A-Z]+$$/, "_$(firstword $(G12_SWAP_SYNC_VT))", twin); \
+	               print $$1 "\t" $$2 "\t" twin "\t1\tsynchronizer" } }' \
+	    $(@D)/synchronizers.txt > $(@D)/sync_forced.tsv
+	cat $(@D)/sync_forced.tsv
 	cat $(foreach view,$(ECO2_VIEWS),$(@D)/check_$(view).txt) > $@.new
 	! grep -q '^FAIL' $@.new
 	mv $@.new $@
@@ -129,8 +141,8 @@ $(G12_SWAP_REPORTS)/swaps.tsv: $(G12_SWAP_STAMPS)/g1200_swap.sum $(G12_SWAP_FLOO
 # Guards over the swapped layout's own slack must fail and name swaps to
 # undo: setup at SS in the functional mode, setup of the other views at TT
 # in the functional mode, and the hold floor of each corner. The swap list
-# with every synchronizer stage moved off its routed threshold must fail on
-# those 16 stages.
+# with every synchronizer stage in RVT must fail on those 16 stages and undo
+# the 12 that it swapped.
 G12_SWAP_BROKEN := $(G12_SWAP)/checks/swap_broken
 
 g1200-swap-fails: $(G12_SWAP_BROKEN)/failed
@@ -154,13 +166,14 @@ $(G12_SWAP_BROKEN)/failed: $(G12_SWAP_REPORTS)/swaps.tsv grade1200/swap_timing.t
 	grep -q 'min below guard' $(@D)/check_func_SS.txt
 	grep -q 'min below guard' $(@D)/check_shift_TT.txt
 	grep -q 'min below guard' $(@D)/check_shift_FF.txt
-	awk -F '\t' '{ twin = $$2; if (!sub(/_(SL|L)$$/, "_R", twin)) sub(/_R$$/, "_L", twin); \
-	               print $$1 "\t" $$2 "\t" twin "\t1\tflop" }' \
-	    $(G12_SWAP_FLOORS)/synchronizers.txt | cat $< - > $(@D)/sync_swaps.tsv
+	cut -f 1 $(G12_SWAP_FLOORS)/synchronizers.txt > $(@D)/sync_names.txt
+	awk -F '\t' '$$2 ~ /_L$$/ { twin = $$2; sub(/_L$$/, "_R", twin); print $$1 "\t" $$2 "\t" twin "\t1\tflop" }' \
+	    $(G12_SWAP_FLOORS)/synchronizers.txt > $(@D)/sync_rvt.tsv
+	grep -v -F -f $(@D)/sync_names.txt $< | cat - $(@D)/sync_rvt.tsv > $(@D)/sync_swaps.tsv
 	$(call eco2_check,$(@D)/sync_swaps.tsv,func,TT,$(@D)/check_sync_func_TT.txt)
 	grep -v '^undo ' $(@D)/check_sync_func_TT.txt
-	grep -q 'synchronizer faults *16 stages off their routed masters' $(@D)/check_sync_func_TT.txt
-	test "$$(grep -A1 '^synchronizer ' $(@D)/check_sync_func_TT.txt | grep -c '^undo ')" -eq 16
+	grep -q 'synchronizer faults *16 stages off L' $(@D)/check_sync_func_TT.txt
+	test "$$(grep -A1 '^synchronizer ' $(@D)/check_sync_func_TT.txt | grep -c '^undo ')" -eq 12
 	@touch $@
 
 # ------------------------------------------------------------------------------
