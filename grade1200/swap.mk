@@ -226,8 +226,13 @@ g1200-swap-views: $(G12_SWAP_PNR)/6_final.gds $(G12_SWAP_REPORTS)/scan_chains.tx
 g1200-swap-timing: $(G12_SWAP_PNR)/6_final.odb
 	$(G12_SWAP_MAKE) clocks slack
 
-# Footprint, implant masks and the abstract, each with its failing case
+# Footprint, implant masks and the abstract, each with its failing case.
+# Their make holds the swapped layout's files as old (-o), so it would keep
+# the results of an earlier swap: they are removed and made again.
+G12_SWAP_MASK_CHECKS := footprint footprint_broken gds_layers gds_layers_broken lef lef_broken
+
 g1200-swap-masks: g1200-swap-views $(BUILD)/views/$(TOP).lef
+	rm -rf $(addprefix $(G12_SWAP)/checks/,$(G12_SWAP_MASK_CHECKS))
 	$(G12_SWAP_CHECK_MAKE) eco2-footprint eco2-footprint-fails eco2-gds-layers eco2-gds-layers-fails \
 	    eco2-lef-same eco2-lef-same-fails
 
