@@ -476,3 +476,60 @@ and what is still open.
        line prints the period from that.
      - Opening line "clk period 0.833 ns" in every run of the grade (run
        r21).
+   * - 27
+     - The workload run sets UPDATE_STRIDE from update and solve times
+       polled through STATUS. At 833 ps and apb_pclk phase 1300 every
+       polled update reads 720 cycles against the design's 702, and the
+       figure is 202 against 200.
+     - High
+     - The grade's second testbench patch takes the stride from the
+       specification's schedule (58 N + 6 cycles an update, 442 a solve at
+       N = 12). Each polled time must lie within one poll period and the
+       crossing's latency of the schedule. Window, margin, FIGURE line and
+       limit unchanged.
+     - The workload run gives 197 at 12 apb_pclk phases at 833 ps and
+       1.0 ns; a copy of the RTL whose update is 30 cycles longer stops on
+       the polled check at every phase at 833 ps (run r25). The interval_min
+       run now reads 201, because its window ends one update past six solve
+       intervals at the new stride; it is listed pending and the window is
+       not changed (runs r25, r29). At 1.0 ns the polled bound (42 cycles)
+       lets the slow copy pass.
+   * - 28
+     - Both swaps moved the 12 stages of the two-flop synchronizers from
+       LVT to RVT, and every MTBF figure rested on a tau assumed equal to
+       the FO4 delay, with no MTBF requirement stated.
+     - High
+     - tau and T0 of SDFHx1 and DFFASRHQNx1 measured at transistor level
+       in each threshold at SS, TT and FF. The specification requires
+       1,000 years for the column of eight at SS (section 15.6). The
+       grade's swap puts every synchronizer stage in LVT, as a guard seen
+       failing. The 1.0 GHz releases' misses are listed.
+     - tau at SS 12.7 ps (SDFHx1, LVT) to 25.0 ps (DFFASRHQNx1, RVT),
+       below FO4 in every case (run r26). The grade's final column reads
+       2.0e6 years; releases 1.1, 1.2 and 1.3 read 4.2, 4.2 and 3.75 years,
+       limited by the RVT reset synchronizer, and are listed in the release
+       notes (runs r27, r28).
+   * - 29
+     - After the grade's swap, sign-off reads hold at FF as +5.1 ps where
+       the swap's timer read +8.37 ps.
+     - Medium
+     - Traced to the order of reading: the timer read the constraints
+       before the parasitics and the swaps, so the port budgets' reference
+       register came from an unannotated clock tree, 3.3 ps late. The
+       grade's check now reads swaps, parasitics and constraints in
+       sign-off's order, and its floors come from the same check without
+       swaps. The swap holds every register at its routed master, since
+       flop swaps moved the reference register from round to round.
+     - Sign-off on the routed layout reads hold at FF +2.44 ps, so the
+       +8.4 ps was the floor of run r19's layout. On the new swap sign-off
+       reads +5.12 ps at FF, +16.3 ps at TT and +25.4 ps at SS, each at or
+       above the routed figure (run r27); the fresh-clone run repeats it
+       (run r29).
+   * - 30
+     - The README lost its layout picture and its table of targets
+       against measured results.
+     - Low
+     - The README opens with the design, one picture and the targets of
+       release 1.3 and the grade side by side, each figure with its run,
+       then the open items a line each.
+     - The README as landed with run r29.

@@ -436,12 +436,12 @@ skew are held to the limits of section 6 (350 ps and 80 ps), so the top
 balances either grade in the same column.
 
 The grade is not released yet. Its final layout is the threshold-swapped
-one of run r23, whose LEF abstract is byte-identical to release 1.1's, and
+one of runs r27 and r29, whose LEF abstract is byte-identical to release 1.1's, and
 whose views are in ``build/g1200/swap/views`` after ``make g1200-all``.
 
 The measured figures of the grade's final layout that a top uses are given
-below against release 1.3 (run r23, the project's clock and leakage
-reports).
+below against release 1.3 (run r29, the project's clock, port, leakage
+and MTBF reports, and sign-off's power at TT on the workload).
 
 .. table::
 
@@ -451,9 +451,11 @@ reports).
    clk insertion SS / TT / FF      281/212/173 ps    see section 6
    clk skew SS / TT / FF           48/38/32 ps       see section 6
    port register offset, worst     5.9 ps            --
-   standard-cell leakage SS        365.4 uW          238.7 uW
-   standard-cell leakage TT        40.7 uW           22.6 uW
-   standard-cell leakage FF        25.2 uW           14.4 uW
+   standard-cell leakage SS        379.4 uW          238.7 uW
+   standard-cell leakage TT        42.6 uW           22.6 uW
+   standard-cell leakage FF        26.3 uW           14.4 uW
+   power at TT, workload           71.9 mW           59.2 mW
+   synchronizer MTBF, column, SS   2.0e6 years       3.75 years
    ==============================  ================  ================
 
 The items that differ for the top are listed below.

@@ -611,12 +611,24 @@ made them.
     before or after the running fold (run r21).
 24. The release 1.3 swap moved the 12 flops of the crossing's six two-flop
     synchronizers from LVT to RVT, which lengthens their clock-to-output
-    and slows their regeneration. The 1.2 GHz grade's swap does the same
-    (run r23). Neither swap holds synchronizer flops at their routed
-    threshold.
+    and slows their regeneration (tau 22.6 ps at SS in RVT against 12.7 ps
+    in LVT, run r26). The 1.2 GHz grade's swap keeps every synchronizer
+    stage in LVT (run r27).
 25. The testbench of the 1.0 GHz configurations keeps the locked measure of
     the workload run's update and solve times, which polls STATUS and so
     reads each within one poll period. Its figure is 198 at each of 12
     apb_pclk phases at 1.0 ns (run r25). The 1.2 GHz grade's testbench
     takes the stride from the specification's schedule of an update and a
     written solve, and keeps the polled times as a check (run r25).
+26. Releases 1.1, 1.2 and 1.3 miss the specification's synchronizer MTBF
+    of 1,000 years for the column of eight at SS (section 15.6). The column
+    reads 4.2 years in releases 1.1 and 1.2 and 3.75 years in release 1.3
+    (run r28), with the reset releases at their fastest legal rate of one
+    every 30 ns. u_core_reset_sync, whose stages are DFFASRHQNx1 in RVT
+    (tau 25.0 ps at SS), limits it at 33.6 years for one instance. At
+    140 kHz of reset releases or fewer, releases 1.1 and 1.2 would meet.
+    Release 1.3 would still miss through u_req_sync, which its swap moved
+    to RVT (347 years for one instance at 100 MHz of requests). The fix,
+    LVT synchronizer stages, changes the layouts and is left to a later
+    release.
+

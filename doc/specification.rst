@@ -1460,7 +1460,7 @@ A two-flop synchronizer on clk gets one 833 ps period to settle, less the
 first stage's clock-to-output, the logic between the stages and the second
 stage's setup. The layout builds every dpd_sync stage from
 SDFHx1_ASAP7_75t_L (LVT) and every dpd_reset_sync stage from
-DFFASRHQNx1_ASAP7_75t_R (RVT). Run r22 timed each first stage to its second
+DFFASRHQNx1_ASAP7_75t_R (RVT), which the swap moves to LVT (section 15.5). Run r22 timed each first stage to its second
 with the routed parasitics and without derates or uncertainty, since the
 settling window is a physical time. The clk synchronizers at SS are listed
 below. The request synchronizer is the shortest, because its synchronous
@@ -1477,34 +1477,7 @@ clear puts an inverter and an AND3 between the stages.
    u_core_reset_sync    93.5 ps      19.2 ps  21.3 ps  -0.3 ps   698.8 ps
    ===================  ===========  =======  =======  ========  ========
 
-MTBF is taken as exp(t/tau) / (T0 f_clk f_data), with t the settling time.
-The PDK gives no metastability data, so tau is assumed to be the FO4 delay
-of INVx1 at the flops' threshold and corner, from the kit's Liberty (22.2 ps
-LVT and 29.2 ps RVT at SS, 15.7 and 19.5 ps at TT). That is a pessimistic
-bound on the regeneration of the latch's minimum-size loop. T0 is the
-setup plus hold window of D at the routed slews (32 to 50 ps at SS). f_data
-is 100 MHz for the request toggle (a transfer takes at least two apb_pclk
-cycles) and 33.3 MHz for the reset states and releases (a reset lasts at
-least 30 ns). Real resets come far more rarely, so the reset figures are
-floors. The MTBF of the clk synchronizers follows, in years.
-
-.. table::
-
-   ===================  ==========  ==========  ==========
-   Synchronizer         SS          TT          FF
-   ===================  ==========  ==========  ==========
-   u_req_sync           0.18        2.4e6       3.0e13
-   u_core_rst_back      2.0         2.0e7       2.0e14
-   u_apb_rst_core       3.6         4.2e7       4.6e14
-   u_core_reset_sync    3.9e-4      1.0e3       8.6e9
-   ===================  ==========  ==========  ==========
-
-Note that at SS these figures depend on tau far more than on the layout: a
-tau 20% shorter than assumed multiplies the MTBF of u_req_sync by about
-10^3. A measured tau of the two masters is needed before the SS figure can
-be taken as the grade's. The synchronizers on apb_pclk keep more than
-4,860 ps and are not limiting. Neither the specification nor the
-integration notes state an MTBF for the 1.0 GHz grade.
+The MTBF that follows from these windows is given in section 15.6.
 
 At 833 ps, 32 clk cycles are 26.7 ns: less than the 6 apb_pclk cycles
 (30 ns) that rst_n must also cover, and less than the rst_n path count of
@@ -1553,15 +1526,28 @@ both modes.
 The remaining differences of up to 1.4 ps come from the choice of the
 reference register among those within a picosecond of the mean, and from
 the driver that sign-off puts on the clock ports. The guards below are set
-in the timer's terms. Where the timer reads above sign-off, the difference
-is added to the guard, which applies to hold at FF. Setup at SS reads
-0.1 ps below sign-off, so it keeps +10 ps with no allowance, and a
-difference measured on one path is not taken as room. The difference is
-measured by ``make g1200-swap-start`` against a whole sign-off run of the
-unswapped layout, which a fresh build does not have. The hold floors are
-the unswapped layout's own worst hold in each mode and corner, from a
-session of the same check without swaps, so that a rebuilt layout brings
-its own floors.
+in the timer's terms. A guard given as a figure adds the difference where
+the timer reads above sign-off. Setup at SS reads 0.1 ps below sign-off,
+so it keeps +10 ps with no allowance, and a difference measured on one
+path is not taken as room. The difference is measured by
+``make g1200-swap-start`` against a whole sign-off run of the unswapped
+layout, which a fresh build does not have. The hold floors are the
+unswapped layout's own worst hold in each mode and corner, from a session
+of the same check without swaps, so that a rebuilt layout brings its own
+floors. Floor and swapped figure are then both the timer's, and its
+difference to sign-off cancels.
+
+Flops are swapped like the other cells, except the 16 synchronizer stages,
+which keep their routed masters as the guard below requires. A flop's
+threshold sets the load of its clock pin (0.540 fF for SDFHx1 in LVT,
+0.520 fF in RVT), so some 13,000 flop swaps move the clock arrivals, the
+mean arrival and with it the reference register of the port budgets. Hold
+on the fb_in paths at FF then moves by up to 2 ps from round to round with
+no swap on the path to undo. Because floor and swapped figure are both the
+timer's, the rounds settle: three in run r27, and the grade allows five.
+Holding every register at its routed master settled in one round but kept
+645.6 uW of standard-cell leakage at SS, where swapping the flops too gives
+379.3 uW (run r27).
 
 .. table::
 
@@ -1574,8 +1560,7 @@ its own floors.
    hold at SS, both modes          >= routed     the unswapped layout's worst hold at SS
                                                  (+25.4 ps in run r27)
    hold at TT, both modes          >= routed     the same at TT (+14.1 ps)
-   hold at FF, both modes          >= routed     the same at FF (+3.5 ps), plus the 1.0 ps
-                                   + 1.0 ps      that the timer reads over sign-off
+   hold at FF, both modes          >= routed     the same at FF (+3.5 ps; sign-off +2.4 ps)
    synchronizer stages             routed        each of the 16 stages keeps the master of
                                    master        the routed layout, whose threshold meets
                                                  the MTBF requirement of section 15.6
@@ -1588,5 +1573,76 @@ path to a failing endpoint is held at its routed master in the next round,
 and so is a swapped register on a clock leaf net of that path: its clock
 pin loads the leaf buffer, so the swap moves the clock arrival of the
 other registers there, an input delay's reference register among them.
-The synchronizer stages are held from the first round. The swap may take
-three rounds.
+The synchronizer stages are held from the first round.
+
+15.6 Synchronizer MTBF
+----------------------
+
+The MTBF of every synchronizer of the column of eight instances together
+must be at least 1,000 years at SS, 0.63 V and 100 C. The column is the
+unit that the SoC fails as a whole, and the slow corner is where a latch
+regenerates slowest, so a figure that holds there holds at every corner
+and in every instance. The requirement applies to both grades.
+
+The MTBF of one synchronizer is exp(t/tau) / (T0 f_clk f_data). The
+settling window t is the first stage's clock period less its
+clock-to-output, the logic to the second stage and that stage's setup, as
+section 15.4 describes, timed on each layout without derates or
+uncertainty. tau and T0 were measured on the PDK's transistor models and
+extracted cell netlists by a sweep of the data-to-clock offset about the
+balance point (run r26). T0 is the window of offsets that delays the
+output by more than its normal clock-to-output, extrapolated to zero
+extra delay. The worst of the data edges is taken, and for DFFASRHQNx1 the
+release of SETN, which the reset synchronizer's first stage sees (its D is
+tied). The table below lists tau and T0 in ps.
+
+.. table::
+
+   =================  ===========  ===========  ===========
+   Cell, threshold    SS           TT           FF
+   =================  ===========  ===========  ===========
+   SDFHx1, LVT        12.7 / 4.8   8.1 / 2.6    5.3 / 2.9
+   SDFHx1, RVT        22.6 / 6.2   13.7 / 3.1   7.8 / 2.3
+   SDFHx1, SLVT       11.3 / 3.8   7.0 / 3.0    5.5 / 2.0
+   DFFASRHQNx1, LVT   15.2 / 41.0  9.6 / 27.8   6.7 / 22.6
+   DFFASRHQNx1, RVT   25.0 / 33.8  15.2 / 22.8  9.1 / 28.6
+   DFFASRHQNx1, SLVT  13.5 / 35.6  8.8 / 30.3   6.8 / 15.1
+   =================  ===========  ===========  ===========
+
+The event rates are upper bounds taken from the interface. A request or
+acknowledge toggles at most once an APB access, and an access takes at
+least two apb_pclk cycles, so f_data is 100 MHz. A reset is released at
+most once for each assertion of at least 30 ns (section 9.2), and the
+reset states that cross follow the resets, so f_data is 33.3 MHz for every
+reset synchronizer. Neither this specification nor the integration notes
+bound the interval between resets, so the requirement holds for any reset
+sequence at the pins.
+
+The column MTBF of each layout follows, in years, with the synchronizer
+that limits it at SS (run r28, ``make sync-mtbf``). Each layout is timed
+on its own parasitics.
+
+.. table::
+
+   ==================  ==========  =========  =========  =====================
+   Layout              SS          TT         FF         Limiting at SS
+   ==================  ==========  =========  =========  =====================
+   release 1.1         4.2         7.3e11     7.1e31     u_core_reset_sync
+   release 1.2         4.2         7.3e11     7.1e31     u_core_reset_sync
+   release 1.3         3.75        7.2e11     7.1e31     u_core_reset_sync
+   grade, routed       0.0043      1.0e7      3.5e23     u_core_reset_sync
+   grade, final        2.0e6       1.4e20     1.5e36     u_core_reset_sync
+   ==================  ==========  =========  =========  =====================
+
+Every layout before the grade's swap misses at SS. The reset synchronizers
+are built from DFFASRHQNx1 in RVT, whose tau of 25.0 ps leaves
+u_core_reset_sync at 33.6 years for one instance at 1.0 GHz and 0.034
+years at 833 ps. In release 1.3 the request synchronizer, moved to RVT by
+its swap, adds 347 years for one instance at 100 MHz, so that release
+misses even with no reset at all. In LVT the same stages meet with orders
+of magnitude to spare. The grade's swap therefore puts every synchronizer
+stage in LVT (section 15.5), and its final layout meets the requirement
+with u_core_reset_sync at 1.6e7 years for one instance. ``make g1200-sync``
+stops the grade's build below 1,000 years. The 1.0 GHz releases are listed with their
+figures in the release notes and are not changed here.
+

@@ -44,6 +44,9 @@ means that the stage did not produce the figure.
    r24  0e055cf         whole sign-off  +10.0   0       +5.1      5 (derated)  0    12,866  ``r24_signoff_four.rst``
    r25  4494451         testbench runs  --      --      --        --           --   --      ``r25_g1200_update_time.rst``
    r26  bcedcfb         flop sweeps     --      --      --        --           --   --      ``r26_metastability.rst``
+   r27  e547b3a         grade swap      +10.0   0       +4.09     5 (derated)  0    12,866  ``r27_g1200_hold_swap.rst``
+   r28  e547b3a         MTBF reports    --      --      --        --           --   --      ``r28_sync_mtbf.rst``
+   r29  e547b3a         grade sign-off  +10.0   0       +4.07     5 (derated)  0    12,866  ``r29_signoff_1200.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -83,4 +86,7 @@ reset checks. Run r23 is the grade's threshold swap; its figures marked
 * are the swap timer's on sign-off's parasitics. Run r24 is make signoff of
 all four layouts from a fresh clone; its row gives the grade's figures.
 Run r26 builds no layout. It simulates the synchronizer flops at transistor
-level for the tau and T0 that the MTBF needs.
+level for the tau and T0 that the MTBF needs. Run r27 traces the grade's hold at
+FF and runs its swap again, its slack from sign-off's parasitics and slack
+groups. Run r28 gives the synchronizer MTBF of every layout, and run r29
+is the grade's build and sign-off from a fresh clone.

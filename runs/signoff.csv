@@ -19,16 +19,17 @@ pensford_dpd,timed_endpoints,78615
 pensford_dpd,wire_length_um,406523
 pensford_dpd_1200,bench_carrier_change_cycles,176
 pensford_dpd_1200,bench_forward_latency_cycles,16
-pensford_dpd_1200,bench_update_cycles_per_branch_interval_min,200
+pensford_dpd_1200,bench_update_cycles_per_branch,197
 pensford_dpd_1200,cell_area_um2,12865.5
 pensford_dpd_1200,core_area_um2,26094.7
 pensford_dpd_1200,die_area_um2,26873.9
 pensford_dpd_1200,excepted_endpoints,360
 pensford_dpd_1200,exceptions,13
 pensford_dpd_1200,forward_latency_spread_cycles,0
-pensford_dpd_1200,hold_slack_ns,0.005147
+pensford_dpd_1200,hold_slack_ns,0.00407
 pensford_dpd_1200,max_delays_ns,15.833
 pensford_dpd_1200,period_ns,0.833
+pensford_dpd_1200,power_mw,71.8589
 pensford_dpd_1200,setup_slack_ns,0.010005
 pensford_dpd_1200,synth_cells,69683
 pensford_dpd_1200,timed_endpoints,78620
