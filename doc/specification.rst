@@ -1538,7 +1538,7 @@ floors. Floor and swapped figure are then both the timer's, and its
 difference to sign-off cancels.
 
 Flops are swapped like the other cells, except the 16 synchronizer stages,
-which keep their routed masters as the guard below requires. A flop's
+which stand in LVT as the guard below requires. A flop's
 threshold sets the load of its clock pin (0.540 fF for SDFHx1 in LVT,
 0.520 fF in RVT), so some 13,000 flop swaps move the clock arrivals, the
 mean arrival and with it the reference register of the port budgets. Hold
@@ -1547,7 +1547,7 @@ no swap on the path to undo. Because floor and swapped figure are both the
 timer's, the rounds settle: three in run r27, and the grade allows five.
 Holding every register at its routed master settled in one round but kept
 645.6 uW of standard-cell leakage at SS, where swapping the flops too gives
-379.3 uW (run r27).
+379.4 uW (runs r27, r29).
 
 .. table::
 
@@ -1561,9 +1561,9 @@ Holding every register at its routed master settled in one round but kept
                                                  (+25.4 ps in run r27)
    hold at TT, both modes          >= routed     the same at TT (+14.1 ps)
    hold at FF, both modes          >= routed     the same at FF (+3.5 ps; sign-off +2.4 ps)
-   synchronizer stages             routed        each of the 16 stages keeps the master of
-                                   master        the routed layout, whose threshold meets
-                                                 the MTBF requirement of section 15.6
+   synchronizer stages             LVT           each of the 16 stages in LVT, which meets
+                                                 the MTBF requirement of section 15.6 where
+                                                 RVT does not
    slew, capacitance and fanout    no fault      as in release 1.3
    SLVT share, final layout        <= 28%        section 11.7
    ==============================  ============  ============================================
@@ -1573,7 +1573,9 @@ path to a failing endpoint is held at its routed master in the next round,
 and so is a swapped register on a clock leaf net of that path: its clock
 pin loads the leaf buffer, so the swap moves the clock arrival of the
 other registers there, an input delay's reference register among them.
-The synchronizer stages are held from the first round.
+The 12 stages of the two-flop synchronizers are routed in LVT and held
+there from the first round. The 4 stages of the reset synchronizers are
+routed in RVT and are moved to their LVT twins in every round.
 
 15.6 Synchronizer MTBF
 ----------------------
