@@ -10,7 +10,7 @@ Run r27: Hold Trace and Threshold Swap of the 1.2 GHz Grade
 
 The grade's swapped layout of run r24 read hold at FF as +8.37 ps in the
 swap's timer and +5.1 ps in sign-off. The worst hold path of sign-off at FF
-was timed again in sessions of the swap's timer (laypnr, FF alone), each
+was timed again in sessions of the swap's timer (the router, FF alone), each
 with the same Liberty, database and sign-off parasitics, in a different
 order of reading. The sign-off command's parasitics and slack groups then
 ran on the routed layout without the swap (``--only parasitics,slack``,
