@@ -27,6 +27,11 @@ SHIFT_SDC_FILES := $(SHIFT_SDC) $(filter-out $(FUNC_SDC),$(SDC_FILES))
 SCAN_TB         ?= tests/scan/scan_flush_tb.sv
 RESET_TB        ?= tests/reset/reset_tb.sv
 
+# Reset minimum of the configuration, in clk and apb_pclk cycles
+RESET_CLK_MINIMUM ?= 32
+RESET_APB_MINIMUM ?= 6
+summary_minimums   = --reset-clk-minimum $(RESET_CLK_MINIMUM) --reset-apb-minimum $(RESET_APB_MINIMUM)
+
 # The views follow the database through a content stamp, so that asking for
 # a view never starts the layout flow again
 STAMP_handoff   := $(HANDOFF_DB)
@@ -59,12 +64,35 @@ reset-check-netlist: $(CHECKS)/reset_netlist/passed
 liberty-compare: $(foreach corner,$(VIEW_CORNERS),$(CHECKS)/liberty/passed_$(corner))
 liberty-compare-shift: $(foreach corner,$(VIEW_CORNERS),$(CHECKS)/liberty_shift/passed_$(corner))
 checks-seen-failing: $(CHECKS)/scan_broken/failed $(CHECKS)/reset_broken/failed \
-                     $(CHECKS)/liberty_broken/failed $(CHECKS)/liberty_shift_broken/failed
+                     $(CHECKS)/liberty_broken/failed $(CHECKS)/liberty_shift_broken/failed \
+                     $(CHECKS)/summary_broken/failed
 
 handoff-checks: scan-flush reset-check reset-check-netlist liberty-compare liberty-compare-shift \
                 checks-seen-failing
-	python3 scripts/check_summary.py --checks $(CHECKS) --out $(CHECKS)/summary.rst
+	python3 scripts/check_summary.py --checks $(CHECKS) --out $(CHECKS)/summary.rst $(summary_minimums)
 	@cat $(CHECKS)/summary.rst
+
+# The summary seen failing: a copy of the results whose RTL reset log holds
+# rst_n for four clk cycles under the minimum
+SUMMARY_INPUTS := scan/chains.txt scan/sim.log reset/sim.log reset_netlist/sim.log \
+                  $(foreach corner,$(VIEW_CORNERS),liberty/compare_$(corner).log liberty/passed_$(corner) \
+                  liberty_shift/compare_$(corner).log liberty_shift/passed_$(corner)) \
+                  scan_broken/failed reset_broken/failed liberty_broken/failed liberty_shift_broken/failed
+
+$(CHECKS)/summary_broken/failed: $(CHECKS)/scan/passed $(CHECKS)/reset/passed $(CHECKS)/reset_netlist/passed \
+    $(foreach corner,$(VIEW_CORNERS),$(CHECKS)/liberty/passed_$(corner) $(CHECKS)/liberty_shift/passed_$(corner)) \
+    $(CHECKS)/scan_broken/failed $(CHECKS)/reset_broken/failed $(CHECKS)/liberty_broken/failed \
+    $(CHECKS)/liberty_shift_broken/failed scripts/check_summary.py
+	@rm -rf $(CHECKS)/summary_broken && mkdir -p $(CHECKS)/summary_broken/copy
+	cd $(CHECKS) && cp --parents $(SUMMARY_INPUTS) summary_broken/copy/
+	sed -i -E 's/^(resets released at [0-9]+ ps after )[0-9]+ clk/\1'$$(($(RESET_CLK_MINIMUM) - 4))' clk/' \
+	    $(CHECKS)/summary_broken/copy/reset/sim.log
+	! cmp -s $(CHECKS)/reset/sim.log $(CHECKS)/summary_broken/copy/reset/sim.log
+	! python3 scripts/check_summary.py --checks $(CHECKS)/summary_broken/copy \
+	    --out $(CHECKS)/summary_broken/summary.rst $(summary_minimums) 2> $(CHECKS)/summary_broken/summary.log
+	cat $(CHECKS)/summary_broken/summary.log
+	grep -q "^check_summary: RTL reset held for $$(($(RESET_CLK_MINIMUM) - 4)) clk and" $(CHECKS)/summary_broken/summary.log
+	@touch $@
 
 # ------------------------------------------------------------------------------
 # Views

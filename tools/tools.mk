@@ -99,9 +99,13 @@ eq_run       = cd -P $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log
 early_run = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(PNR)/2_place.def \
             --out $(BUILD)/signoff-early
 
-signoff_run = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP) \
+# A whole sign-off runs alone on the machine, so it takes eight threads; its
+# verdicts and figures do not depend on them
+SIGNOFF_THREADS := 8
+
+signoff_run = $(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP) \
               $(SIGNOFF_FLAGS)
 
 # $(call signoff_config,NAME): the whole run of another configuration
-signoff_config = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) \
+signoff_config = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(1) \
                  $(SIGNOFF_FLAGS)
