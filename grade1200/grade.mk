@@ -44,7 +44,8 @@ $(G12_RTL): $(G12_SRC)/design.json
 
 G12_MAKE = $(MAKE) --no-print-directory BUILD=$(G12) RTL_FILES="$(G12_RTL)" \
            SYNTH_OPTIONS="$(SYNTH_OPTIONS_1200)" FUNC_SDC=$(G12_SDC) FUNC_SDC_READS=constraints/func.sdc FLOW_OVERLAY=$(G12_OVERLAY) \
-           RESET_TB=$(G12_SRC)/tests/reset/reset_tb.sv SCAN_TB=$(G12_SRC)/tests/scan/scan_flush_tb.sv
+           RESET_TB=$(G12_SRC)/tests/reset/reset_tb.sv SCAN_TB=$(G12_SRC)/tests/scan/scan_flush_tb.sv \
+           RESET_CLK_MINIMUM=36
 
 g1200-synth: $(G12_SRC)/design.json
 	$(G12_MAKE) synth

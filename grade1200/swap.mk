@@ -210,6 +210,7 @@ $(G12_SWAP_REPORTS)/scan_chains.txt: $(G12_SWAP_REPORTS)/swaps.tsv $(G12_REPORTS
 G12_SWAP_MAKE = $(MAKE) --no-print-directory BUILD=$(G12_SWAP) RTL_FILES="$(G12_RTL)" \
                 FUNC_SDC=$(G12_SDC) FUNC_SDC_READS=constraints/func.sdc FLOW_OVERLAY=$(G12_OVERLAY) \
                 RESET_TB=$(G12_SRC)/tests/reset/reset_tb.sv SCAN_TB=$(G12_SRC)/tests/scan/scan_flush_tb.sv \
+                RESET_CLK_MINIMUM=36 \
                 $(foreach file,odb def v spef,-o $(G12_SWAP_PNR)/6_final.$(file))
 
 # The mask and abstract checks of release 1.3 compare with the grade's

@@ -40,6 +40,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--checks", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--reset-clk-minimum", type=int, required=True)
+    parser.add_argument("--reset-apb-minimum", type=int, required=True)
     args = parser.parse_args()
     checks = pathlib.Path(args.checks)
 
@@ -60,10 +62,21 @@ def main():
     # Reset
     reset_rows = []
     for name, folder in (("RTL", "reset"), ("Netlist, scan_out not checked", "reset_netlist")):
+        log = read(checks / folder / "sim.log")
+        found = match(r"^resets released at \d+ ps after (\d+) clk and (\d+) apb_pclk edges",
+                      log, f"reset release in {folder}")
+        clk_held, apb_held = int(found.group(1)), int(found.group(2))
         found = match(r"^reset check: (\d+) valid beats, (\d+) reads, (\d+) faults",
-                      read(checks / folder / "sim.log"), f"reset result in {folder}")
-        result = "pass" if found.group(3) == "0" else "FAIL"
-        reset_rows.append((name, found.group(1), found.group(2), found.group(3), result))
+                      log, f"reset result in {folder}")
+        result = "pass"
+        if found.group(3) != "0":
+            result = "FAIL"
+        if clk_held < args.reset_clk_minimum or apb_held < args.reset_apb_minimum:
+            result = "FAIL"
+            print(f"check_summary: {name} reset held for {clk_held} clk and {apb_held} apb_pclk, "
+                  f"minimum {args.reset_clk_minimum} clk and {args.reset_apb_minimum} apb_pclk",
+                  file=sys.stderr)
+        reset_rows.append((name, clk_held, apb_held, *found.groups(), result))
 
     # Liberty
     liberty_rows = []
@@ -79,7 +92,8 @@ def main():
     for name, folder in (("Chain 5 with one flop bypassed", "scan_broken"),
                          ("RTL without the fwd_out_tvalid reset", "reset_broken"),
                          ("SS view with one setup arc moved by 20 ps", "liberty_broken"),
-                         ("FF shift view with the scan_in[0] or the scan_en hold arc moved by 20 ps", "liberty_shift_broken")):
+                         ("FF shift view with the scan_in[0] or the scan_en hold arc moved by 20 ps", "liberty_shift_broken"),
+                         (f"Reset log with rst_n held for {args.reset_clk_minimum - 4} clk", "summary_broken")):
         seen = (checks / folder / "failed").exists()
         failing_rows.append((name, "failed as required" if seen else "NOT SEEN"))
 
@@ -87,8 +101,9 @@ def main():
         f"The scan chains of the hand-off netlist were shifted {shifts} times with "
         "``scan_en`` and ``test_mode`` at 1.",
         table(("Chain", "Clock", "Length", "Output", "Bits compared", "Result"), chain_rows),
-        "Both resets were held for 32 clk and 6 apb_pclk cycles from an all-X start.",
-        table(("Design", "Valid beats", "Reads", "Faults", "Result"), reset_rows),
+        f"Both resets were held from an all-X start, against a minimum of {args.reset_clk_minimum} clk "
+        f"and {args.reset_apb_minimum} apb_pclk cycles.",
+        table(("Design", "clk", "apb_pclk", "Valid beats", "Reads", "Faults", "Result"), reset_rows),
         "Each Liberty view was compared with the flat netlist and its SPEF "
         "under the constraints of its own mode, with a limit of 10 ps.",
         table(("Mode", "Corner", "Values", "Worst (ps)", "At", "Result"), liberty_rows),
