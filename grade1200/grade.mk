@@ -13,7 +13,7 @@ G12_OVERLAY  := grade1200/flow.tcl
 G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
 # The grade's testbench patches, applied last and in this order (their hunks
 # name the cases that asked for them)
-G12_TB_PATCH := grade1200/tb.patch grade1200/tb_update.patch
+G12_TB_PATCH := grade1200/tb.patch grade1200/tb_update.patch grade1200/tb_window.patch
 G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 
 .PHONY: signoff-1200 g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails g1200-ci g1200-all g1200-trial
