@@ -47,6 +47,7 @@ means that the stage did not produce the figure.
    r27  e547b3a         grade swap      +10.0   0       +4.09     5 (derated)  0    12,866  ``r27_g1200_hold_swap.rst``
    r28  e547b3a         MTBF reports    --      --      --        --           --   --      ``r28_sync_mtbf.rst``
    r29  e547b3a         grade sign-off  +10.0   0       +4.07     5 (derated)  0    12,866  ``r29_signoff_1200.rst``
+   r30  d339757         testbench runs  --      --      --        --           --   --      ``r30_g1200_window.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -89,4 +90,6 @@ Run r26 builds no layout. It simulates the synchronizer flops at transistor
 level for the tau and T0 that the MTBF needs. Run r27 traces the grade's hold at
 FF and runs its swap again, its slack from sign-off's parasitics and slack
 groups. Run r28 gives the synchronizer MTBF of every layout, and run r29
-is the grade's build and sign-off from a fresh clone.
+is the grade's build and sign-off from a fresh clone. Run r30 ends the
+workload runs' measurement window of the grade on whole solve intervals
+and rounds its figure up.
