@@ -19,7 +19,8 @@ pensford_dpd,timed_endpoints,78615
 pensford_dpd,wire_length_um,406523
 pensford_dpd_1200,bench_carrier_change_cycles,176
 pensford_dpd_1200,bench_forward_latency_cycles,16
-pensford_dpd_1200,bench_update_cycles_per_branch,197
+pensford_dpd_1200,bench_update_cycles_per_branch,198
+pensford_dpd_1200,bench_update_cycles_per_branch_interval_min,200
 pensford_dpd_1200,cell_area_um2,12865.5
 pensford_dpd_1200,core_area_um2,26094.7
 pensford_dpd_1200,die_area_um2,26873.9
