@@ -44,6 +44,13 @@ cells_by_unit = python3 tools/cells_by_unit.py
 # $(call route_step,SCRIPT,LOG)
 route_step = $(ROUTER) -threads $(THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1
 
+# laypnr's timer places a port delay given with -reference_pin at another
+# clock arrival than sign-off's (release 1.3 at SS: fwd_out_tdata[0] +16.4 ps
+# against sign-off's +51.3 ps). openroad's timer reads sign-off's figures, so
+# it stands in for the release 1.5 checks in sign-off's order.
+# $(call timing_step,SCRIPT,LOG)
+timing_step = $(VIEWER) -threads $(THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1
+
 # laypnr draws no picture, so openroad reads the DEF for it
 # $(call draw,SCRIPT,LOG)
 draw = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash \
