@@ -274,14 +274,16 @@ $(BUILD)/$(TOP)_routed.png: $(STAMPS)/routed_picture.sum
 	$(call draw,flow/routed_picture.tcl,$(PNR)/logs/routed_picture.log)
 	$(call shrink,$(PNR)/reports/routed_full.png,$@)
 
-# The whole sign-off of releases 1.1, 1.2 and 1.3 and of the 1.2 GHz grade,
-# alone on the machine: each run takes about 30 minutes and up to 36 GB, so
-# the four run one after another. The layouts, the views and the project's
-# own checks come first. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: all views handoff-checks array-check array-check-fails check-fails eco1-all eco2-all g1200-all
+# The whole sign-off of releases 1.1, 1.2, 1.3 and 1.5 and of the 1.2 GHz
+# grade, alone on the machine: each run takes up to 36 GB, so they run one
+# after another. The layouts, the views and the project's own checks come
+# first. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: all views handoff-checks array-check array-check-fails check-fails eco1-all eco2-all g1200-all \
+         eco3-all
 	$(signoff_run); status=$$?; \
 	$(call signoff_config,$(TOP)_eco1) || status=1; \
 	$(call signoff_config,$(TOP)_eco2) || status=1; \
+	$(call signoff_config,$(TOP)_eco3) || status=1; \
 	$(call signoff_config,$(TOP)_1200) || status=1; \
 	exit $$status
 
@@ -404,7 +406,7 @@ bench:
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-releases g1200-ci
 
-ci-releases: model bench place timing equivalence early check check-fails eco1-ci eco2-ci
+ci-releases: model bench place timing equivalence early check check-fails eco1-ci eco2-ci eco3-ci
 
 # ------------------------------------------------------------------------------
 # Housekeeping
@@ -418,3 +420,4 @@ include eco/eco2.mk
 include grade1200/grade.mk
 include metastability/metastability.mk
 include metastability/mtbf.mk
+include eco/eco3.mk

@@ -4,7 +4,7 @@
 
 MTBF          := $(BUILD)/mtbf
 MTBF_MEASURED := metastability/tau_t0.tsv
-MTBF_LAYOUTS  := release_1.1 release_1.2 release_1.3 grade_routed grade_swapped
+MTBF_LAYOUTS  := release_1.1 release_1.2 release_1.3 release_1.5 grade_routed grade_swapped
 
 .PHONY: sync-mtbf
 
@@ -26,7 +26,8 @@ endef
 # ------------------------------------------------------------------------------
 
 # Each layout is read as built and never rebuilt from here. A swapped
-# layout keeps the wires, and so the parasitics, of its routed one.
+# layout keeps the wires, and so the parasitics, of its routed one. Release
+# 1.5 is named in its own make include.
 $(MTBF)/release_1.1/sync_mtbf.txt:   MTBF_PNR := $(PNR)
 $(MTBF)/release_1.2/sync_mtbf.txt:   MTBF_PNR := $(ECO1_PNR)
 $(MTBF)/release_1.3/sync_mtbf.txt:   MTBF_PNR := $(ECO2_PNR)
