@@ -1621,8 +1621,8 @@ bound the interval between resets, so the requirement holds for any reset
 sequence at the pins.
 
 The column MTBF of each layout follows, in years, with the synchronizer
-that limits it at SS (run r28, ``make sync-mtbf``). Each layout is timed
-on its own parasitics.
+that limits it at SS (run r28, ``make sync-mtbf``, and run r33 for release
+1.5). Each layout is timed on its own parasitics.
 
 .. table::
 
@@ -1634,6 +1634,7 @@ on its own parasitics.
    release 1.3         3.75        7.2e11     7.1e31     u_core_reset_sync
    grade, routed       0.0043      1.0e7      3.5e23     u_core_reset_sync
    grade, final        2.0e6       1.4e20     1.5e36     u_core_reset_sync
+   release 1.5         1.5e11      6.2e27     1.1e47     u_core_reset_sync
    ==================  ==========  =========  =========  =====================
 
 Every layout before the grade's swap misses at SS. The reset synchronizers
@@ -1647,4 +1648,84 @@ stage in LVT (section 15.5), and its final layout meets the requirement
 with u_core_reset_sync at 1.6e7 years for one instance. ``make g1200-sync``
 stops the grade's build below 1,000 years. The 1.0 GHz releases are listed with their
 figures in the release notes and are not changed here.
+
+16 Release 1.5 Synchronizer ECO
+===============================
+
+16.1 Change
+-----------
+
+Release 1.3 misses the MTBF requirement of section 15.6 through its 16
+synchronizer stages, which are RVT: the four DFFASRHQNx1 stages of the
+reset synchronizers as routed since release 1.1, and the 12 SDFHx1 stages
+of the two-flop synchronizers, which its swap moved from LVT. Release 1.5
+puts each of the 16 stages in LVT and changes nothing else. The stages are
+found by query (the flops of every dpd_sync and dpd_reset_sync instance)
+on the final database of release 1.3, and each takes its LVT twin from the
+fixed twin map of section 14. The twin has the same size, site, pins and
+obstructions as its RVT master and draws the LVT implant (layer 98) inside
+its own box, so no wire, cell position or routing layer changes. The 12
+SDFHx1 stages return to the masters that release 1.2 signed off at the
+same places. The ID register reads as in releases 1.2 and 1.3, because its
+value is in metal.
+
+16.2 Guards
+-----------
+
+The ECO is timed as sign-off times it: swaps first, then the sign-off
+parasitics of the release 1.3 layout, then the constraints, one mode and
+corner a session. The guards are listed below.
+
+.. table::
+
+   ===============================  =====================  =============================================
+   Check                            Guard                  Reason
+   ===============================  =====================  =============================================
+   setup and recovery at SS,        >= +20 ps              release 1.3's own guard (section 14.3)
+   functional mode
+   setup and recovery elsewhere     >= 0                   as in release 1.3
+   hold and removal, each mode      >= release 1.3's       LVT lowers each stage's clock-to-output, which
+   and corner                       worst in that view     shortens the hops from and between the stages
+   synchronizer stages              every stage LVT        the MTBF requirement of section 15.6
+   slew and capacitance             no fault               as in release 1.3
+   ===============================  =====================  =============================================
+
+Recovery is guarded because DFFASRHQNx1 in LVT needs more SETN recovery
+time than in RVT (4.8 ps more at u_core_reset_sync at SS), and the resets
+are timed in the functional mode. A scan hop from a swapped stage that falls under the
+hold floor sends its capturing flop back to its release 1.2 master, which
+is also an implant change alone. Any other miss stops the ECO, since it
+allows no wire change. The floors come from a session of the same check
+without swaps, so that floor and swapped figure are in one timer's terms.
+That timer is OpenROAD's, because the router's timer places port delays
+given with ``-reference_pin`` up to 35 ps away from sign-off.
+
+The check of run r33 reads the figures below in ps, before and after the
+swap. No flop was sent back.
+
+.. table::
+
+   ==========  ==============  ==============  ==============  ==============
+   View        Setup           Recovery        Hold            Removal
+   ==========  ==============  ==============  ==============  ==============
+   func SS     21.06 / 21.06   818.6 / 813.8   28.60 / 28.60   not timed
+   func TT     190.0 / 190.0   876.1 / 871.2   16.91 / 16.91   not timed
+   func FF     270.9 / 272.2   909.8 / 906.7   8.72 / 8.72     not timed
+   shift SS    5,752 / 5,752   6,748 / 6,743   28.60 / 28.60   23.00 / 32.35
+   shift TT    6,136 / 6,136   6,820 / 6,815   16.91 / 16.91   15.39 / 17.55
+   shift FF    6,352 / 6,351   6,860 / 6,856   8.72 / 8.72     10.60 / 13.42
+   ==========  ==============  ==============  ==============  ==============
+
+The functional constraints take the resets' release through the
+synchronizers and check no removal there.
+
+16.3 MTBF and Leakage
+---------------------
+
+With every stage in LVT the column reads 1.5e11 years at SS, limited by
+u_core_reset_sync at 1.2e12 years for one instance (run r33). ``make
+eco3-sync`` stops the release 1.5 build below 1,000 years at SS. The
+standard cells leak 0.33 uW more at SS than in release 1.3 (239.0 against
+238.7 uW), still 31.0% of release 1.2's, within the release 1.3 target of
+60%.
 
