@@ -435,13 +435,41 @@ schedule of release 1.2, and is laid out afresh for a clk period of 833 ps
 skew are held to the limits of section 6 (350 ps and 80 ps), so the top
 balances either grade in the same column.
 
-The grade is not released yet. Its final layout is the threshold-swapped
-one of runs r27 and r29, whose LEF abstract is byte-identical to release 1.1's, and
-whose views are in ``build/g1200/swap/views`` after ``make g1200-all``.
+The grade is released as release 1.4 (commit d1fa7ce, runs r31 and r32).
+The top must time it with a clk period of 833 ps. Its view set is built by
+``make g1200-all`` from the threshold-swapped layout and is listed below.
+Its LEF abstract is byte-identical to release 1.1's, so the column's
+floorplan, pin plan and grid are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60
+
+   * - View
+     - File in ``build/g1200/swap``
+   * - GDS
+     - ``pnr/6_final.gds``
+   * - LEF abstract
+     - ``views/pensford_dpd.lef``
+   * - Liberty, functional, SS, TT, FF
+     - ``views/pensford_dpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - Liberty, shift, SS, TT, FF
+     - ``views/pensford_dpd_shift_ss.lib``, ``_shift_tt.lib``,
+       ``_shift_ff.lib``
+   * - Netlist
+     - ``views/pensford_dpd.v``
+   * - SPEF, SS, TT, FF
+     - ``views/pensford_dpd_ss.spef``, ``_tt.spef``, ``_ff.spef``
+   * - SDC, functional and shift
+     - ``views/pensford_dpd.sdc``, ``views/pensford_dpd_shift.sdc``
+
+Each Liberty view was written in a session of its own corner and mode, and
+is within 0.85 ps of flat timing (run r27).
 
 The measured figures of the grade's final layout that a top uses are given
-below against release 1.3 (run r29, the project's clock, port, leakage
-and MTBF reports, and sign-off's power at TT on the workload).
+below against release 1.3 (runs r27 to r29 and r31: the project's clock,
+port, leakage and MTBF reports, and sign-off's power at TT on the
+workload).
 
 .. table::
 

@@ -15,7 +15,8 @@ signed-off layout. Release 1.1 rebuilt it on an outline that lies on the
 column's track and strap grid, and timed ``scan_en`` in shift mode.
 Release 1.2 is a metal-only ECO of the routed 1.1 database on its spare
 cells, and release 1.3 changes the threshold-voltage implants of the routed
-1.2 database alone.
+1.2 database alone. Release 1.4 is a 1.2 GHz grade with the function of
+release 1.2, laid out afresh at a clk period of 833 ps in the same outline.
 
 A release is the commit that adds the record of its closing sign-off run
 (``runs/signoff.csv``) to the commit that run built, and it changes no
@@ -25,6 +26,9 @@ run moves that clone to the release commit and runs ``signoff run
 without rebuilding them. The release bars allow nothing open, and the
 ``record`` check compares the main figures with the committed record. The
 release and the record cannot be written in one run, so they are two runs.
+From release 1.4 on, the record is committed before the closing run, which
+must reproduce it, so that both runs use one fresh clone of the release
+commit without moving it.
 
 The releases are listed below with the commit each was built from and its
 two runs.
@@ -63,45 +67,59 @@ two runs.
      - r16
      - r17
      - Leakage recovery by threshold swap on the routed 1.2 layout
+   * - 1.4
+     - d1fa7ce
+     - d1fa7ce
+     - r31
+     - r32
+     - 1.2 GHz grade of release 1.2, laid out afresh at 833 ps
 
 The main figures of each release run are compared below. Slack, drop and
-power are the sign-off command's.
+power are the sign-off command's, and release 1.4's slack is at its clk period
+of 833 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - Figure
      - 1.0, run r07
      - 1.1, run r11
      - 1.2, run r14
      - 1.3, run r17
+     - 1.4, run r32
    * - Setup slack, SS
      - +57.9 ps
      - +59.9 ps
      - +59.9 ps
      - +21.1 ps
+     - +10.0 ps
    * - Hold slack, FF
      - +7.8 ps
      - +8.7 ps
      - +8.7 ps
      - +8.7 ps
+     - +4.07 ps
    * - Static drop, worst rail
      - 1.02% (7.2 mV)
      - 0.97% (6.8 mV, VDD)
      - 0.97% (6.8 mV, VDD)
      - 0.97% (6.8 mV, VDD)
+     - 1.16% (8.1 mV, VDD)
    * - Power at TT, workload
      - 60.6 mW
      - 60.1 mW
      - 60.1 mW
      - 59.2 mW
+     - 71.9 mW
    * - Die area
      - 27,598 um2
      - 26,874 um2
      - 26,874 um2
      - 26,874 um2
+     - 26,874 um2
    * - Router markers
+     - 0
      - 0
      - 0
      - 0
@@ -510,10 +528,156 @@ footprint check, the comparison of the 1.2 and 1.3 GDS polygon by polygon
 on every layer, the abstract against that of 1.1, the layout check, the
 twin map against the kit and the swap's guards, each with its failing case.
 
-6 Known Weaknesses
+6 Release 1.4
+=============
+
+6.1 Sign-off
+------------
+
+Release 1.4 is commit d1fa7ce, the 1.2 GHz grade. Unlike the earlier
+releases, its record was written before the closing run, so that one fresh
+clone of the release commit serves both runs without being moved. Run r31
+made that clone with an empty build folder, built releases 1.1 to 1.3 and
+the grade from scratch, and signed off all four with ``--record``. Releases
+1.1 to 1.3 were signed off again because committed files that their builds
+read had changed since run r24. All four ended in SIGNOFF PASS, and each
+record run wrote the committed record again byte for byte. Run r32, ``make signoff-1200
+SIGNOFF_FLAGS=--release`` on the same clone, ended in the verdict below
+with nothing open. The whole run took 3 h 20 min, with at most 13.2 GB in
+one process (run r31).
+
+.. code-block:: text
+
+   SIGNOFF PASS pensford_dpd_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+6.2 Change
+----------
+
+The grade has the function of release 1.2: its RTL, register map, ID value
+0x50440204, software and cycle schedule. It is synthesized and laid out
+afresh for a clk period of 833 ps in the outline, pins, floorplan and grid
+of release 1.1, and its LEF abstract is byte-identical to release 1.1's.
+After routing, a threshold swap recovers leakage with the release 1.3 rules
+and the grade's own guards, and keeps every synchronizer stage in LVT
+(Pensford-DPD specification, section 15). It took 29,342 swaps (run r27).
+
+The figures of the grade's final layout are compared below with release
+1.3. Slack, power and drop are the sign-off command's in run r31, and
+leakage, clock and MTBF the project's reports in runs r27 and r28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 22 22
+
+   * - Figure
+     - Limit
+     - Release 1.4
+     - Release 1.3
+   * - clk period
+     - 0.833 ns, 1.0 ns
+     - 0.833 ns
+     - 1.0 ns
+   * - Setup at SS, TT, FF
+     - >= +10 ps at SS
+     - +10.0, +113.9, +149.2 ps
+     - +21.1 ps at SS
+   * - Hold at SS, TT, FF
+     - >= 0
+     - +26.4, +16.5, +4.07 ps
+     - +8.7 ps at FF
+   * - Update cycles per branch
+     - <= 200
+     - 198 workload, 200 interval_min
+     - 198
+   * - Carrier change to live model
+     - <= 2,000 cycles
+     - 578 cycles
+     - 558 cycles
+   * - Power at TT, workload
+     - none
+     - 71.9 mW
+     - 59.2 mW
+   * - Static drop, VDD and VSS
+     - <= 2%
+     - 1.16%, 0.74%
+     - 0.97%, 0.62%
+   * - Standard-cell leakage SS, TT, FF
+     - none
+     - 379.4, 42.6, 26.3 uW
+     - 238.7, 22.6, 14.4 uW
+   * - SLVT share of cells
+     - <= 28%
+     - 3.07%
+     - 0.6%
+   * - Clock insertion and skew at SS
+     - <= 350 ps, <= 80 ps
+     - 281 ps, 48 ps
+     - 277 ps, 45 ps
+   * - Liberty against flat timing
+     - within 10 ps
+     - 0.85 ps
+     - 0.90 ps
+   * - Synchronizer MTBF, column at SS
+     - >= 1,000 years
+     - 2.0e6 years
+     - 3.75 years
+
+6.3 Integration
+---------------
+
+The grade drops into the column in place of any 1.0 GHz release. The top
+must clock it at 833 ps and use its own views and power figures
+(Pensford-DPD integration notes, section 12). Three things differ for the
+integrator. ``rst_n`` must be held for at least 36 clk cycles and 6
+apb_pclk cycles, where the 1.0 GHz releases need 32 clk cycles. The block
+draws 71.9 mW at TT on the workload against 59.2 mW, and its standard cells
+leak 1.6 times as much at SS as release 1.3's, because it closes at 833 ps
+with more LVT and SLVT cells before the swap. Its synchronizers meet the
+specification's MTBF, which the 1.0 GHz releases miss.
+
+6.4 Testbench
+-------------
+
+The grade runs the release 1.2 testbench with three patches, applied by
+make in the order below. Each hunk names the review case that asked for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Patch
+     - Cases
+     - Reason
+   * - ``grade1200/tb.patch``
+     - 24 to 26
+     - The timed APB access is planned from the clock ratio, store words
+       read during updates are checked half by half, and clk runs at
+       exactly 833 ps (run r21).
+   * - ``grade1200/tb_update.patch``
+     - 27
+     - The workload stride comes from the specification's schedule, and
+       the polled update and solve times are checked against it (run r25).
+   * - ``grade1200/tb_window.patch``
+     - 31, 32
+     - The sustained window ends on a whole number of solve intervals,
+       and the figure is judged in integers and printed rounded up
+       (run r30).
+
+The 1.0 GHz configurations keep the locked testbench.
+
+6.5 Build
+---------
+
+``make g1200-all`` builds the grade in ``build/g1200``: sources, synthesis,
+layout, reports, the threshold swap with its checks, the views, and the
+port and synchronizer reports. ``make signoff-1200`` adds release 1.1's
+abstract and release 1.3's leakage, which its checks compare against, and
+runs the grade's sign-off configuration.
+
+7 Known Weaknesses
 ==================
 
-The items below were left as they are in the 1.0 GHz grade, or rest on
+The items below were left as they are in the released layouts, or rest on
 checks that are weaker than a full proof. The figures name the runs that
 made them.
 
@@ -631,4 +795,18 @@ made them.
     to RVT (347 years for one instance at 100 MHz of requests). The fix,
     LVT synchronizer stages, changes the layouts and is left to a later
     release.
-
+27. The grade's interval_min run prints 200 cycles a branch, at the limit,
+    for a measured 199.2 to 199.5 at 12 apb_pclk phases (run r30). A design
+    about 0.6 cycles a branch slower would fail it.
+28. At 1.0 ns the grade's polled-time check lets a design whose update is
+    30 cycles slow pass (run r25). The grade's configured runs are at
+    833 ps, where that check fails it.
+29. The router's timer, reading swaps, parasitics and constraints as
+    sign-off does, times port delays given with ``-reference_pin`` at
+    another clock arrival than sign-off (release 1.3: ``fwd_out_tdata[0]``
+    at +16.4 ps against +51.3 ps). The grade's swap check ran in that timer,
+    so its guards at ports are in its terms. Sign-off of the swapped layout
+    passes (run r31), and release 1.5's check runs in OpenROAD's timer,
+    which reads sign-off's figures.
+30. The grade's hold at FF is +4.07 ps, the smallest margin of any release
+    (run r31).

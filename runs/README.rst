@@ -48,6 +48,9 @@ means that the stage did not produce the figure.
    r28  e547b3a         MTBF reports    --      --      --        --           --   --      ``r28_sync_mtbf.rst``
    r29  e547b3a         grade sign-off  +10.0   0       +4.07     5 (derated)  0    12,866  ``r29_signoff_1200.rst``
    r30  d339757         testbench runs  --      --      --        --           --   --      ``r30_g1200_window.rst``
+   r31  d1fa7ce         whole sign-off  +10.0   0       +4.07     5 (derated)  0    12,866  ``r31_release_1.4.rst``
+   r32  d1fa7ce         release run     +10.0   0       +4.07     5 (derated)  0    12,866  ``r31_release_1.4.rst``
+   r33  de2a7bb         ECO checks      +21.1   0       +8.7      --           --   12,800  ``r33_eco3_synchronizers.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -92,4 +95,7 @@ FF and runs its swap again, its slack from sign-off's parasitics and slack
 groups. Run r28 gives the synchronizer MTBF of every layout, and run r29
 is the grade's build and sign-off from a fresh clone. Run r30 ends the
 workload runs' measurement window of the grade on whole solve intervals
-and rounds its figure up.
+and rounds its figure up. Runs r31 and r32 are the fresh-clone record and
+release runs of release 1.4, the grade, whose row gives the grade's
+figures, and share one record. Run r33 is release 1.5's synchronizer ECO
+on release 1.3, its slack from its own check in OpenROAD's timer.
