@@ -533,3 +533,76 @@ and what is still open.
        release 1.3 and the grade side by side, each figure with its run,
        then the open items a line each.
      - The README as landed with run r29.
+
+6 Release 1.5 Change and the Grade's Window
+===========================================
+
+The grade's second fresh-clone run (r29) left one fault, case 31. The plan
+of release 1.5, which puts every synchronizer stage of the release 1.3
+layout in LVT, and the grade's window were then reviewed the same way,
+which gave cases 32 to 35. Each is listed below with the test or run that
+covers it, and what is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 31
+     - interval_min at 833 ps sets SOLVE_INTERVAL 7 and a stride of 392.
+       Its window is sized as six solve intervals but closed by time, so
+       it ends after the 43rd update, the first after a solve, which waits
+       for it. The figure reads 201 against 200.
+     - High
+     - A third testbench patch of the grade closes the window by the
+       count: after the locked wait it runs on to the first completion at
+       which the updates since its start are a whole multiple of
+       SOLVE_INTERVAL. A count read past that multiple fails the run.
+     - interval_min reads 200 (199.2 to 199.5) at 12 apb_pclk phases at
+       0.833 and 1.0 ns, and a bench that polls too seldom fails on the
+       missed count (run r30). The fresh-clone runs r31 and r32 pass.
+   * - 32
+     - The figure is an integer division and truncates. A design whose
+       update is 32 cycles slow runs at 200.3 to 200.6 cycles a branch,
+       prints 200 and passes.
+     - Medium
+     - The run fails when the window's cycles exceed 200 times its
+       updates and branches, compared in integers, and the figure is
+       printed rounded up.
+     - A copy of the RTL with a 734-cycle update now fails at 201, where
+       the truncated figure passed it at 200, and one with a 738-cycle
+       update fails at 202 (run r30).
+   * - 33
+     - The rule that re-signs releases 1.1 to 1.3 only when their inputs
+       change was stated on content stamps, but one stamp reads the dated
+       header of the extracted parasitics and changes in every build.
+     - Low
+     - The rule is stated on committed files that those builds read, and
+       their outputs are compared byte for byte.
+     - Run r31 lists the committed files that changed since run r24 and
+       signs off releases 1.1 to 1.3 again. The release 1.5 run is still
+       to come.
+   * - 34
+     - LVT raises the SETN recovery requirement of DFFASRHQNx1, and the
+       resets are timed in the functional mode. A faster stage can also
+       break hold on its scan hop.
+     - Low
+     - The release 1.5 timing check guards recovery and removal in every
+       mode and corner, and a scan hop under the hold floor sends its
+       capturing flop back to its release 1.2 master.
+     - The release 1.5 timing check reads recovery at SS +813.8 ps against
+       +818.6 ps before the swap, and hold and removal at or above their
+       floors in both modes at SS, TT and FF, with no flop sent back (run
+       r33). The sign-off run of release 1.5 is still to come.
+   * - 35
+     - The hand-off check summary said that both resets were held for
+       32 clk, which is under the grade's minimum of 36 clk at 833 ps.
+     - Low
+     - The summary reads the counts from the reset test's log and checks
+       them against the configuration's minimum.
+     - The grade's summary reads 36 clk and 6 apb_pclk, and a copy of its
+       log at 32 clk fails it (run r31).
