@@ -596,8 +596,9 @@ covers it, and what is still open.
        capturing flop back to its release 1.2 master.
      - The release 1.5 timing check reads recovery at SS +813.8 ps against
        +818.6 ps before the swap, and hold and removal at or above their
-       floors in both modes at SS, TT and FF, with no flop sent back (run
-       r33). The sign-off run of release 1.5 is still to come.
+       floors in both modes at SS, TT and FF, with no flop sent back. The
+       sign-off configuration of release 1.5 passed every check on that
+       build (run r33). Its fresh-clone release runs are still to come.
    * - 35
      - The hand-off check summary said that both resets were held for
        32 clk, which is under the grade's minimum of 36 clk at 833 ps.

@@ -16,7 +16,8 @@ once by ``signoff run signoff/pensford_dpd_eco2.toml --only parasitics``
 (6 min 51 s). The run found the 16 stages, timed the 1.3 layout and the
 swap in both modes at SS, TT and FF, built the new database, GDS and views,
 and ran the project's checks with their bad inputs. The release 1.5
-sign-off configuration was not run in this record.
+sign-off configuration then ran on that build, alone on the machine,
+first without and then with ``--record`` (section 4).
 
 The first timing sessions ran in the router's timer. On the unswapped 1.3
 layout at SS it read setup +16.40 ps at ``fwd_out_tdata[0]``, under the
@@ -123,12 +124,39 @@ The mask comparison of release 1.3's own checks (footprint, GDS layers
 and abstract, with their bad inputs) ran with release 1.3 as the layout
 before.
 
-4 Not Done
+4 Sign-off of the Configuration
+-------------------------------
+
+``signoff run signoff/pensford_dpd_eco3.toml -j 8`` on this build took
+23 min 14 s and at most 13.3 GB. Every check passed but the record, which
+had no row for the configuration yet:
+
+.. code-block:: text
+
+   PASS  frozen       25 of 25 items passed, 370 s
+   PASS  gatesim      24 of 24 items passed, 1103 s
+   PASS  goals        11 of 11 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for pensford_dpd_eco3: run once with --record, and commit it
+   SIGNOFF FAIL pensford_dpd_eco3 (not signed off): 29 passed; failed: record; not applicable: antenna,
+     rebuilt, levels, faults
+
+The goals read no cell added, removed or moved, no net rerouted and 16
+cells resized. Sign-off's slack is +21.06 ps setup at SS and +8.72 ps
+hold at FF, and power at TT 59.20 mW, as in release 1.3. The gate-level
+runs of the release 1.2 testbench at 1.0 ns passed on both netlists. The
+run with ``--record`` (22 min 20 s) wrote the configuration's 18 rows of
+``runs/signoff.csv`` and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS pensford_dpd_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+5 Not Done
 ----------
 
-- The sign-off configuration of release 1.5 was not run, and neither were
-  its gate-level runs of the release 1.2 testbench. No fresh clone has
-  built release 1.5.
+- No fresh clone has built release 1.5, and it has no release run. Its
+  record rows come from this build.
 - The build folder of this run links the main build's results of releases
   1.1 to 1.3. A dependency of a sub-make on those results started a
   parasitics run of the release 1.2 configuration in the main build while

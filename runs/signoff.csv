@@ -71,3 +71,21 @@ pensford_dpd_eco2,setup_slack_ns,0.021064
 pensford_dpd_eco2,synth_cells,75152
 pensford_dpd_eco2,timed_endpoints,78620
 pensford_dpd_eco2,wire_length_um,407174
+pensford_dpd_eco3,bench_carrier_change_cycles,176
+pensford_dpd_eco3,bench_forward_latency_cycles,16
+pensford_dpd_eco3,bench_update_cycles_per_branch,198
+pensford_dpd_eco3,bench_update_cycles_per_branch_interval_min,198
+pensford_dpd_eco3,cell_area_um2,12799.7
+pensford_dpd_eco3,core_area_um2,26094.7
+pensford_dpd_eco3,die_area_um2,26873.9
+pensford_dpd_eco3,excepted_endpoints,360
+pensford_dpd_eco3,exceptions,13
+pensford_dpd_eco3,forward_latency_spread_cycles,0
+pensford_dpd_eco3,hold_slack_ns,0.008722
+pensford_dpd_eco3,max_delays_ns,16
+pensford_dpd_eco3,period_ns,1
+pensford_dpd_eco3,power_mw,59.2019
+pensford_dpd_eco3,setup_slack_ns,0.021064
+pensford_dpd_eco3,synth_cells,75152
+pensford_dpd_eco3,timed_endpoints,78620
+pensford_dpd_eco3,wire_length_um,407174
