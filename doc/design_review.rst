@@ -584,8 +584,11 @@ covers it, and what is still open.
      - The rule is stated on committed files that those builds read, and
        their outputs are compared byte for byte.
      - Run r31 lists the committed files that changed since run r24 and
-       signs off releases 1.1 to 1.3 again. The release 1.5 run is still
-       to come.
+       signs off releases 1.1 to 1.3 again. Run r34 lists those changed
+       since run r31, signs off releases 1.1 to 1.4 again, and compares
+       their outputs byte for byte with a fresh build of release 1.4's
+       commit: 393 of 416 equal, the rest differing only in a build path
+       or a picture's dates.
    * - 34
      - LVT raises the SETN recovery requirement of DFFASRHQNx1, and the
        resets are timed in the functional mode. A faster stage can also
@@ -598,7 +601,9 @@ covers it, and what is still open.
        +818.6 ps before the swap, and hold and removal at or above their
        floors in both modes at SS, TT and FF, with no flop sent back. The
        sign-off configuration of release 1.5 passed every check on that
-       build (run r33). Its fresh-clone release runs are still to come.
+       build (run r33), and again from a fresh clone of the release
+       commit with ``--record`` and then ``--release`` (runs r34 and
+       r35). The rule that sends a flop back was not exercised.
    * - 35
      - The hand-off check summary said that both resets were held for
        32 clk, which is under the grade's minimum of 36 clk at 833 ps.

@@ -15,7 +15,8 @@ interface document, and the floorplan and clock structure in the Pensford-DPD
 specification, section 11. Every figure below names the run that measured
 it. The runs are listed in the project's run table. Sections 2 to 9 give
 release 1.1, section 10 what release 1.2 changes, section 11 what
-release 1.3 changes and section 12 what the 1.2 GHz grade changes.
+release 1.3 changes, section 12 what the 1.2 GHz grade changes and
+section 13 what release 1.5 changes.
 
 2 Views
 =======
@@ -507,3 +508,89 @@ The items that differ for the top are listed below.
    * - Power
      - The grade's own power at 833 ps, with SRAM allowances of 2.4 mW a
        store and 0.72 mW a table
+
+13 Release 1.5
+==============
+
+Release 1.5 (commit 99caaa8, runs r34 and r35) is release 1.3 with its 16
+synchronizer stages in LVT, for the synchronizer MTBF requirement of the
+Pensford-DPD specification, section 15.6. It is the 1.0 GHz release for
+new integrations, and replaces release 1.3 or 1.2 in place. Its function,
+registers, pins, placement, wiring and scan chains are those of release
+1.3, and the column reads 1.5e11 years of MTBF at SS against 3.75 years
+(run r34). The ID register reads as in releases 1.2 and 1.3, because its
+value is in metal.
+
+Its view set is built by ``make eco3-all`` and is listed below with what
+the top does with each view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 10 32
+
+   * - View
+     - File in ``build/eco3``
+     - Top
+     - Against release 1.3
+   * - GDS
+     - ``pnr/6_final.gds``
+     - Replaces
+     - Only the LVT implant (layer 98) differs, inside the 16 swapped
+       cells
+   * - LEF abstract
+     - ``views/pensford_dpd.lef``
+     - Keeps
+     - Byte-identical to release 1.1's
+   * - Liberty, functional, SS, TT, FF
+     - ``views/pensford_dpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Replaces
+     - Arcs within 0.5 ps but the minimum pulse width of ``apb_pclk``
+   * - Liberty, shift, SS, TT, FF
+     - ``views/pensford_dpd_shift_ss.lib``, ``_shift_tt.lib``,
+       ``_shift_ff.lib``
+     - Replaces
+     - As the functional views, and the hold arcs of ``rst_n`` and
+       ``apb_presetn``
+   * - Netlist
+     - ``views/pensford_dpd.v``
+     - Replaces
+     - The 16 stages' masters
+   * - SPEF, SS, TT, FF
+     - ``views/pensford_dpd_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Replaces
+     - Release 1.3's values; only the cell names of the stages'
+       connection lines differ
+   * - SDC, functional and shift
+     - ``views/pensford_dpd.sdc``, ``views/pensford_dpd_shift.sdc``
+     - Keeps
+     - Byte-identical to release 1.3's
+
+Each Liberty view was written in a session of its own corner and mode, and
+is within 0.90 ps of flat timing (run r34). At the ports, nothing changes
+in the LEF, and the Liberty views change only as below: each arc not
+listed is within 0.5 ps of release 1.3's, and no arc or pin capacitance is
+added, removed or changed. The figures are the largest change of any
+table entry, in ps, from ``scripts/liberty_diff.py`` on the views of run
+r34.
+
+.. table::
+
+   ==========================================  ======  ======  ======
+   Arc, release 1.5 less release 1.3           SS      TT      FF
+   ==========================================  ======  ======  ======
+   ``apb_pclk`` minimum pulse width, high      -1.65   -2.62   -3.45
+   ``rst_n`` hold to ``clk``, shift mode       -11.41  -4.83   -3.22
+   ``apb_presetn`` hold to ``apb_pclk``,       -9.29   -2.15   -2.74
+   shift mode
+   ==========================================  ======  ======  ======
+
+Each of the three is smaller, so it relaxes the top's check. The shift
+constraints time the removal of ``rst_n`` and ``apb_presetn`` at the reset
+synchronizers' stages, where the functional constraints take no hold from
+the resets, and the LVT stages need less removal time. The
+largest change of any delay arc is +0.39 ps (``apb_prdata[25]``, SS).
+A top that timed release 1.3 needs no new margin for release 1.5.
+
+The synchronizer stages' setup and hold inside the block are in release
+1.5's sign-off; the figures are in the Pensford-DPD release notes,
+section 7.2.

@@ -1723,8 +1723,9 @@ synchronizers and check no removal there.
 ---------------------
 
 With every stage in LVT the column reads 1.5e11 years at SS, limited by
-u_core_reset_sync at 1.2e12 years for one instance (run r33). ``make
-eco3-sync`` stops the release 1.5 build below 1,000 years at SS. The
+u_core_reset_sync at 1.2e12 years for one instance (run r33, and again
+from a fresh clone in run r34). ``make eco3-sync`` stops the release 1.5
+build below 1,000 years at SS. The
 standard cells leak 0.33 uW more at SS than in release 1.3 (239.0 against
 238.7 uW), still 31.0% of release 1.2's, within the release 1.3 target of
 60%.
