@@ -51,6 +51,8 @@ means that the stage did not produce the figure.
    r31  d1fa7ce         whole sign-off  +10.0   0       +4.07     5 (derated)  0    12,866  ``r31_release_1.4.rst``
    r32  d1fa7ce         release run     +10.0   0       +4.07     5 (derated)  0    12,866  ``r31_release_1.4.rst``
    r33  de2a7bb         ECO checks      +21.1   0       +8.7      --           --   12,800  ``r33_eco3_synchronizers.rst``
+   r34  99caaa8         whole sign-off  +21.1   0       +8.7      --           0    12,800  ``r34_release_1.5.rst``
+   r35  99caaa8         release run     +21.1   0       +8.7      --           0    12,800  ``r34_release_1.5.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -98,4 +100,6 @@ workload runs' measurement window of the grade on whole solve intervals
 and rounds its figure up. Runs r31 and r32 are the fresh-clone record and
 release runs of release 1.4, the grade, whose row gives the grade's
 figures, and share one record. Run r33 is release 1.5's synchronizer ECO
-on release 1.3, its slack from its own check in OpenROAD's timer.
+on release 1.3, its slack from its own check in OpenROAD's timer. Runs r34
+and r35 are the fresh-clone record and release runs of release 1.5, whose
+row gives its figures, and share one record.
