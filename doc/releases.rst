@@ -17,6 +17,9 @@ Release 1.2 is a metal-only ECO of the routed 1.1 database on its spare
 cells, and release 1.3 changes the threshold-voltage implants of the routed
 1.2 database alone. Release 1.4 is a 1.2 GHz grade with the function of
 release 1.2, laid out afresh at a clk period of 833 ps in the same outline.
+Release 1.5 puts the 16 synchronizer stages of the routed 1.3 database in
+LVT by their threshold implant alone, and is the 1.0 GHz release for new
+integrations.
 
 A release is the commit that adds the record of its closing sign-off run
 (``runs/signoff.csv``) to the commit that run built, and it changes no
@@ -73,6 +76,12 @@ two runs.
      - r31
      - r32
      - 1.2 GHz grade of release 1.2, laid out afresh at 833 ps
+   * - 1.5
+     - 99caaa8
+     - 99caaa8
+     - r34
+     - r35
+     - Synchronizer stages of release 1.3 in LVT, for the MTBF requirement
 
 The main figures of each release run are compared below. Slack, drop and
 power are the sign-off command's, and release 1.4's slack is at its clk period
@@ -80,7 +89,7 @@ of 833 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 15 15 15 15 16
+   :widths: 22 13 13 13 13 13 13
 
    * - Figure
      - 1.0, run r07
@@ -88,37 +97,44 @@ of 833 ps.
      - 1.2, run r14
      - 1.3, run r17
      - 1.4, run r32
+     - 1.5, run r35
    * - Setup slack, SS
      - +57.9 ps
      - +59.9 ps
      - +59.9 ps
      - +21.1 ps
      - +10.0 ps
+     - +21.1 ps
    * - Hold slack, FF
      - +7.8 ps
      - +8.7 ps
      - +8.7 ps
      - +8.7 ps
      - +4.07 ps
+     - +8.7 ps
    * - Static drop, worst rail
      - 1.02% (7.2 mV)
      - 0.97% (6.8 mV, VDD)
      - 0.97% (6.8 mV, VDD)
      - 0.97% (6.8 mV, VDD)
      - 1.16% (8.1 mV, VDD)
+     - 0.97% (6.8 mV, VDD)
    * - Power at TT, workload
      - 60.6 mW
      - 60.1 mW
      - 60.1 mW
      - 59.2 mW
      - 71.9 mW
+     - 59.2 mW
    * - Die area
      - 27,598 um2
      - 26,874 um2
      - 26,874 um2
      - 26,874 um2
      - 26,874 um2
+     - 26,874 um2
    * - Router markers
+     - 0
      - 0
      - 0
      - 0
@@ -674,7 +690,184 @@ port and synchronizer reports. ``make signoff-1200`` adds release 1.1's
 abstract and release 1.3's leakage, which its checks compare against, and
 runs the grade's sign-off configuration.
 
-7 Known Weaknesses
+7 Release 1.5
+=============
+
+7.1 Sign-off
+------------
+
+Release 1.5 is commit 99caaa8, the 1.0 GHz release for new integrations.
+As for release 1.4, its record was written before the closing run, by a
+sign-off of its configuration on the main build (run r33), so that one
+fresh clone of the release commit serves both runs without being moved.
+Run r34 made that clone with an empty build folder, built releases 1.1 to
+1.5 and the grade from scratch, and signed off all five configurations
+with ``--record``. Each ended in SIGNOFF PASS and wrote the committed
+record again byte for byte. Run r35, ``make signoff-eco3
+SIGNOFF_FLAGS=--release`` on the same clone, ended in the verdict below
+with nothing open. The whole run took 5 h 10 min 22 s, with at most 12.2 GiB in
+one process (run r34).
+
+.. code-block:: text
+
+   SIGNOFF PASS pensford_dpd_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Releases 1.1 to 1.4 were signed off again in run r34 because committed
+files that their builds read had changed since run r31: the Makefile,
+which now includes release 1.5's make rules and names them in ``make
+signoff`` and ``make ci``, the new make include ``eco/eco3.mk`` itself,
+``tools/tools.mk`` and ``metastability/mtbf.mk``. Their outputs, 416
+files, were compared with a fresh build of release 1.4's commit d1fa7ce:
+393 are equal byte for byte, 12 leakage tables differ only in the header
+line that names the build folder, and 11 pictures only in their date
+metadata, with the same pixels (record of runs r34 and r35, section 3).
+
+7.2 Change
+----------
+
+Release 1.5 is release 1.3 with its 16 synchronizer stages in LVT: the
+four DFFASRHQNx1 stages of the two reset synchronizers, RVT since release
+1.1, and the 12 SDFHx1 stages of the crossing's six two-flop synchronizers,
+which the release 1.3 swap had moved from LVT to RVT. The 12 return to the
+masters that release 1.2 signed off at the same places. Each twin has the
+size, site, pins and obstructions of its RVT master and draws the LVT
+implant inside its own box, so no cell moves and no wire changes
+(Pensford-DPD specification, section 16). Its function, registers, pins,
+placement, wiring and scan chains are those of release 1.3. The ID
+register reads as in releases 1.2 and 1.3, because its value is in metal,
+which the ECO does not touch.
+
+The swap is a scripted make stage on release 1.3's final database. It
+finds the stages by query, swaps each from the fixed twin map, prints the
+masters before and after, and fails if any stage is left off LVT. Its
+timing check reads swaps, then sign-off's parasitics, then the
+constraints, one mode and corner a session, against release 1.3's own
+guards and floors. It needed no flop sent back (run r33).
+
+The figures of release 1.5 are compared below with release 1.3. Slack,
+power and drop are the sign-off command's in run r34, and leakage, clock,
+threshold share, Liberty and MTBF the project's reports in run r34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 22 22
+
+   * - Figure
+     - Limit
+     - Release 1.5
+     - Release 1.3
+   * - Setup at SS, TT, FF
+     - >= +20 ps at SS (guard)
+     - +21.06, +190.0, +272.2 ps
+     - +21.06, +190.0, +270.9 ps
+   * - Hold at SS, TT, FF
+     - >= 0
+     - +28.60, +16.91, +8.72 ps
+     - +28.60, +16.91, +8.72 ps
+   * - Recovery at SS, functional
+     - >= +20 ps (guard)
+     - +813.8 ps
+     - +818.6 ps
+   * - Removal at SS, TT, FF, shift
+     - >= release 1.3's
+     - +32.35, +17.55, +13.42 ps
+     - +23.00, +15.39, +10.60 ps
+   * - Power at TT, workload
+     - none
+     - 59.2 mW
+     - 59.2 mW
+   * - Static drop, VDD
+     - <= 2%
+     - 0.97%
+     - 0.97%
+   * - Standard-cell leakage SS, TT, FF
+     - SS <= 60% of release 1.2
+     - 239.0, 22.60, 14.46 uW (31.0%)
+     - 238.7, 22.56, 14.45 uW (31.0%)
+   * - SLVT share of cells
+     - <= 28%
+     - 0.64%
+     - 0.64%
+   * - Clock insertion and skew at SS
+     - <= 350 ps, <= 80 ps
+     - 277.3 ps, 44.9 ps
+     - 277 ps, 45 ps (run r16)
+   * - Liberty against flat timing
+     - within 10 ps
+     - 0.90 ps
+     - 0.90 ps (run r16)
+   * - Synchronizer MTBF, column at SS
+     - >= 1,000 years
+     - 1.5e11 years
+     - 3.75 years
+
+Recovery and removal are items of the sign-off command's slack check for
+both releases in run r34, and equal the project's check with and without
+the swaps (run r33). Removal is timed in shift mode alone, where the
+resets are constrained against their clocks. The MTBF column is limited by
+``u_core_reset_sync`` in both; at TT and FF release 1.5 reads 6.2e27 and
+1.1e47 years.
+
+7.3 Integration
+---------------
+
+Release 1.5 drops into the column in place of release 1.3 or 1.2 with the
+same LEF abstract, byte for byte, the same SDC and parasitics of the same values
+(Pensford-DPD integration notes, section 13). Its Liberty views differ
+from release 1.3's by less than 0.5 ps in every arc but three, and those
+three relax the top's checks. Only the LVT implant mask differs from
+release 1.3, inside the 16 swapped cells, so release 1.3's other masks
+are reused. The scan chains, their lengths and polarities are those of
+release 1.2, so its patterns hold.
+
+7.4 Releases in the Field
+-------------------------
+
+The earlier releases stay signed off, and make still rebuilds and signs
+each off. Only releases 1.4 and 1.5 meet the specification's synchronizer
+MTBF of 1,000 years for the column of eight at SS (section 15.6), which
+was stated after releases 1.1 to 1.3. Their figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 46
+
+   * - Release
+     - clk
+     - Column MTBF at SS
+     - Use
+   * - 1.1
+     - 1.0 GHz
+     - 4.2 years (run r28)
+     - Existing integrations; replaced by 1.2
+   * - 1.2
+     - 1.0 GHz
+     - 4.2 years (run r28)
+     - Existing integrations; release 1.5 replaces it in place
+   * - 1.3
+     - 1.0 GHz
+     - 3.75 years (run r28)
+     - Existing integrations; release 1.5 replaces it in place
+   * - 1.4
+     - 1.2 GHz
+     - 2.0e6 years (run r28)
+     - The 1.2 GHz grade
+   * - 1.5
+     - 1.0 GHz
+     - 1.5e11 years (run r34)
+     - New integrations at 1.0 GHz
+
+7.5 Build
+---------
+
+``make eco3-all`` builds release 1.5 in ``build/eco3`` from release 1.3's
+final database: the sign-off parasitics of release 1.3, the floors, the
+swap and its timing check, the database, DEF, GDS and views, and the
+project's checks with their bad inputs. ``make signoff-eco3`` adds release
+1.1's abstract and release 1.3's leakage, which its checks compare
+against, and runs release 1.5's sign-off configuration.
+
+8 Known Weaknesses
 ==================
 
 The items below were left as they are in the released layouts, or rest on
@@ -792,9 +985,10 @@ made them.
     (tau 25.0 ps at SS), limits it at 33.6 years for one instance. At
     140 kHz of reset releases or fewer, releases 1.1 and 1.2 would meet.
     Release 1.3 would still miss through u_req_sync, which its swap moved
-    to RVT (347 years for one instance at 100 MHz of requests). The fix,
-    LVT synchronizer stages, changes the layouts and is left to a later
-    release.
+    to RVT (347 years for one instance at 100 MHz of requests). Release
+    1.5 puts every stage of release 1.3 in LVT and reads 1.5e11 years
+    (run r34). Releases 1.1 to 1.3 are left as they are for the
+    integrations that use them.
 27. The grade's interval_min run prints 200 cycles a branch, at the limit,
     for a measured 199.2 to 199.5 at 12 apb_pclk phases (run r30). A design
     about 0.6 cycles a branch slower would fail it.
@@ -810,3 +1004,18 @@ made them.
     which reads sign-off's figures.
 30. The grade's hold at FF is +4.07 ps, the smallest margin of any release
     (run r31).
+31. Release 1.5's rule that sends the capturing flop of a scan hop back to
+    its release 1.2 master was not needed: no hop fell under its floor
+    (run r33). A probe outside make, with a hold floor of 40 ps in shift
+    mode at FF, named 12 capturing flops. Five went back to their release
+    1.2 master, which is LVT, and their hops gained 0.8 to 1.4 ps, but the
+    faster flops then cut their own next hop's hold by up to 8.2 ps, which
+    the next round stops on. The other seven are synchronizer stages
+    already in LVT, whose restore line the swap list refuses (run r34).
+    The rule, as specified, mends little and can stop the ECO.
+32. Release 1.5's column MTBF rests on tau and T0 fitted to the
+    simulator's sweeps of the kit's flop models (run r26), not on a
+    measurement of silicon, and on the upper-bound event rates of the
+    Pensford-DPD specification, section 15.6. From the settling times of
+    run r34, the column still meets with every tau 40% longer than fitted
+    and T0 unchanged (6.8e3 years), and misses at 50% longer (405 years).
