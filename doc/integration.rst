@@ -290,24 +290,13 @@ so that feedback beat j + FB_DELAY arrives in the same cycle as output beat
 j + FB_DELAY or one cycle later (Pensford-DPD interface, section 7). A loop
 delay that is not a whole number of beats must be absorbed by the feedback
 aligner of the SoC, and the loop delay must stay constant while adaptation is
-on.
+on. The feedback must be scaled so that the inverse of the loop gain, times
+the largest expansion that the amplifier needs, stays below 2, the largest
+table gain. At a loop gain of 0.5 or less the tables saturate.
 
 FB_DELAY is the loop delay L in beats, from an output beat to the feedback
-beat that observes it. It can be measured in the SoC by correlating a
-captured burst of output with the feedback, or with the block alone in the
-steps below.
-
-1. Set BYPASS = 1, AUTO_REFRESH = 0 and a short UPDATE_STRIDE, and set
-   ADAPT = 1.
-2. For each candidate FB_DELAY around the expected delay, initialize the
-   estimator's store with COMMAND.INIT, let at least SOLVE_INTERVAL updates
-   fold (UPDATE_COUNT), and read w_0 after the solve (store word 224, at
-   0x2000 + 0x800 EST_CFG + 0x700).
-3. Keep the candidate with the largest magnitude of w_0. At the right delay
-   the feedback is best correlated with the output that it observes, and w_0
-   approaches the inverse of the loop gain.
-4. Initialize the store once more, so that no model learned at a wrong delay
-   remains, and set ADAPT and AUTO_REFRESH as required.
+beat that observes it. It is measured in the SoC by correlating a captured
+burst of output with the feedback.
 
 FB_DELAY is cleared by a core reset and must be written again after it.
 With the feedback beat-aligned, the same value holds whatever the phase of

@@ -201,11 +201,11 @@ store word whose port is busy. The testbench must not depend on the number
 of wait states. Address and data must stay stable until PREADY, as APB
 requires, and a new access cannot start before the previous one has ended.
 
-An access to an address outside the map, to TABLE_k or BRANCH_k with
-k >= K, or during a core reset ends with PSLVERR = 1 and PRDATA = 0 and has no
-effect. Writes to read-only registers are ignored without error. Unused
-field bits read 0 and ignore writes. Accesses wait (PREADY low) while
-STATUS.INIT_DONE = 0.
+An access to an address outside the map or with bits 1:0 not 0, to TABLE_k
+or BRANCH_k with k >= K, or during a core reset ends with PSLVERR = 1 and
+PRDATA = 0 and has no effect. Writes to read-only registers are ignored
+without error. Unused field bits read 0 and ignore writes. Accesses wait
+(PREADY low) while STATUS.INIT_DONE = 0.
 
 PREADY and PSLVERR are 0 in every cycle except the one that completes an
 access phase. PRDATA changes only in the cycle that completes an access (a
@@ -277,7 +277,7 @@ no register.
      - DIAG_MIN
      - RW
      - 0x400
-     - [23:0] diagonal threshold, below 256 acts as 256
+     - [23:0] unsigned diagonal threshold, below 256 acts as 256
    * - 0x024
      - COMMAND
      - WO, reads 0
@@ -422,14 +422,25 @@ specification, section 7.4.
 
 COMMAND.SOLVE requests a solve of the estimator's store. The request is kept
 until a solve starts on that store or the estimator moves, which cancels it,
-and several requests before the start give one solve.
+and several requests before the start give one solve. A request kept during
+a solve starts the next solve a few cycles after that solve ends, and STATUS
+can read no busy bit in between; SOLVE_COUNT shows when both have run.
 
 COMMAND.INIT re-initializes store [5:4] to the initial contents of the
 Pensford-DPD specification, section 7.1, and leaves the tables alone. It
 waits until no update or solve is running and no change is pending or held,
-and no update or solve starts while it runs. If the store is the
-estimator's, the interval count restarts. With both bits set, the
-initialization runs first.
+so a change requested while it waits runs first and the initialization
+follows its flip. A change requested while it runs waits for its end. From
+the core-side write of the command, no update or solve starts until the
+initialization has run. Commands for a store that waits for its
+initialization merge into one, and one made while the store is being
+initialized runs again after it. If the store is the estimator's, the
+interval count restarts. With both bits set, the initialization runs first.
+
+No status bit shows the initialization. Once STATUS reads UPDATE_BUSY,
+SOLVE_BUSY, CHANGE_BUSY and REBUILD_BUSY at 0 after the command, the
+initialization ends within 260 cycles, and an APB access to the store waits
+for its end.
 
 6.5 Counters
 ------------
@@ -454,8 +465,11 @@ holds across resets.
 Captures are scheduled by output beat index. While ADAPT = 1, UPDATE_STRIDE
 > 0 and no carrier change is pending or held, output beat j with
 j mod UPDATE_STRIDE = 0 is a capture, and (j, z(j)) enters an 8-entry pending
-queue. If the queue is full the capture is logged SKIPPED. While a change is
-pending or held, a scheduled capture is logged DROPPED.
+queue. A write that changes UPDATE_STRIDE stops captures for up to 36 cycles
+after the core-side write; later beats follow the new value. Writing the
+value held changes nothing. If the queue is full the capture is logged
+SKIPPED. While a change is pending or held, a scheduled capture is logged
+DROPPED.
 
 When feedback beat j + FB_DELAY arrives and the head of the queue is j, the
 head is popped. If the tap latch is free, it takes a snapshot of the 8 most
@@ -575,7 +589,8 @@ change in progress. CARRIER reads the last request.
 
 After a solve that wrote its coefficients, a refresh rebuilds the tables and
 flips the page when AUTO_REFRESH = 1, the solved store is the active
-configuration and no change is pending or held.
+configuration and no change is pending or held. AUTO_REFRESH is sampled as
+the solve ends.
 
 The page is toggled between two samples. FLIP_BEAT is the index of the first
 output beat computed with the new page, and when no sample is in flight it
@@ -588,7 +603,9 @@ refresh, sets FLIP_BEAT and logs FLIP.
 The minimum length of each reset, in both clocks, is given in the
 Pensford-DPD specification, section 9.2. The behaviour at the ports during
 each reset and just after it is listed below.
-Edges are counted from the release of the reset.
+Edges are counted from the release of the reset. An access starts in cycle
+n when its setup phase is sampled at the n-th apb_pclk edge after the
+release.
 
 .. list-table::
    :header-rows: 1
@@ -631,9 +648,11 @@ Edges are counted from the release of the reset.
        specification, section 7.1
      - Unchanged, and the core keeps running on them
 
-When both resets are asserted, PREADY = 0. A write interrupted by a core
-reset leaves no trace, because the registers, stores and tables return to
-their initial state.
+When both resets are asserted, PREADY = 0. When the two resets overlap, an
+access starting before the later release, or in the six apb_pclk cycles
+after it, either ends with PSLVERR = 1 or waits for INIT_DONE and
+completes. A write interrupted by a core reset leaves no trace, because the
+registers, stores and tables return to their initial state.
 
 12 Colliding Requests
 =====================
@@ -682,7 +701,9 @@ must accept either result.
        and the change rebuilds the whole standby page. The rebuild
        of a change is not interrupted, because a new request is held
    * - Carrier change during COMMAND.INIT
-     - The change waits for the initialization to end
+     - A change waits for an initialization that runs. A change requested
+       while the initialization still waits runs first, and the
+       initialization follows its flip
    * - Solve falling due after a flip
      - Cancelled when the estimator moves (Pensford-DPD specification,
        section 7.4), and a refresh follows only a solve of the active

@@ -276,9 +276,10 @@ The feedback envelope and its clamped forms are
    c_2 = \left\lfloor \frac{c^2 + 2^{14}}{2^{15}} \right\rfloor
 
 The feedback delay lines hold y and c for the 8 most recent feedback beats,
-index 0 being the observing beat itself. Branch k uses y_k = y[t_k],
-c_k = c[d_k] and c_{2,k} = c_2 of c[d_k]. Each component P (I or Q) of the
-vector is
+index 0 being the observing beat itself. They hold zeros after a core reset,
+and beats before feedback beat 0 do not enter them. Branch k uses
+y_k = y[t_k], c_k = c[d_k] and c_{2,k} = c_2 of c[d_k]. Each component P
+(I or Q) of the vector is
 
 .. math::
 
@@ -500,11 +501,12 @@ about 6 cycles per branch. The update alone takes 176, 176 and 175 cycles
 per branch, nearly the same for all K, because its length grows with
 N = 3K.
 
-A solve commanded by COMMAND.SOLVE is outside the interval count. It
-occupies the estimator for one solve (442, 583 and 742 cycles at N = 12, 15
-and 18), during which no update starts, so each commanded solve adds that
-time once to the update schedule. Software that commands solves more often
-than every seventh update gives up the budget of 200 cycles per branch.
+Every solve, commanded or due, written or rejected, restarts the interval
+count. A solve commanded by COMMAND.SOLVE occupies the estimator for one
+solve (442, 583 and 742 cycles at N = 12, 15 and 18), during which no update
+starts, so each commanded solve adds that time once to the update schedule.
+Software that commands solves more often than every seventh update gives up
+the budget of 200 cycles per branch.
 
 7 Cache Controller
 ==================
@@ -620,10 +622,11 @@ FLIP_BEAT.
      - 1,428
 
 At most one solve can overlap a chain of changes, because none starts while a
-change is pending or held. A change to a store under COMMAND.INIT waits at
-most 260 cycles, which is shorter than a solve, and an initialization never
-starts while a change is pending. The largest figure, 1,428 cycles at K = 6,
-is within the budget of 2,000 cycles in all estimator states.
+change is pending or held. A change waits at most 260 cycles for an
+initialization that runs, which is shorter than a solve, and an
+initialization never starts while a change is pending. The largest figure,
+1,428 cycles at K = 6, is within the budget of 2,000 cycles in all estimator
+states.
 
 7.4 Estimator Scheduling
 ------------------------
@@ -633,12 +636,15 @@ or solve is running, INIT_DONE is set and no change is pending. The update
 runs on the estimator configuration EST_CFG. A solve starts between updates
 only, and never while a change is pending, when the updates folded into
 EST_CFG since the last solve or move reach SOLVE_INTERVAL (7 at least), or on
-COMMAND.SOLVE.
+COMMAND.SOLVE. Every solve, commanded or due, written or rejected, restarts
+the interval count. From the core-side write of COMMAND.INIT, no update or
+solve starts until the initialization has run.
 
 The estimator moves when no update or solve is running and EST_CFG differs
 from the active configuration. EST_CFG takes the active configuration, the
 interval count restarts and any solve that was due on the old store,
-counted or commanded, is cancelled. Together with the rule that a refresh
+counted or commanded, is cancelled. A move comes before an update or solve
+that could start in the same cycle. Together with the rule that a refresh
 follows only a solve of the active configuration, this keeps a model of the
 old carrier out of the new carrier's tables.
 
