@@ -33,7 +33,7 @@ export NETLIST      := $(SYNTH)/$(TOP).v
 export PNR_DIR      := $(PNR)
 
 .PHONY: all synth units floorplan place timing cts route finish gds clocks slack endpoints ir \
-        equivalence check check-fails pin-table scan-enable-table early picture routed-picture signoff model bench ci ci-releases clean FORCE
+        equivalence check check-fails pin-table scan-enable-table early picture routed-picture signoff model bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds clocks slack picture routed-picture check
@@ -274,16 +274,13 @@ $(BUILD)/$(TOP)_routed.png: $(STAMPS)/routed_picture.sum
 	$(call draw,flow/routed_picture.tcl,$(PNR)/logs/routed_picture.log)
 	$(call shrink,$(PNR)/reports/routed_full.png,$@)
 
-# The whole sign-off of releases 1.1, 1.2, 1.3 and 1.5 and of the 1.2 GHz
-# grade, alone on the machine: each run takes up to 36 GB, so they run one
-# after another. The layouts, the views and the project's own checks come
-# first. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: all views handoff-checks array-check array-check-fails check-fails eco1-all eco2-all g1200-all \
-         eco3-all
-	$(signoff_run); status=$$?; \
-	$(call signoff_config,$(TOP)_eco1) || status=1; \
-	$(call signoff_config,$(TOP)_eco2) || status=1; \
-	$(call signoff_config,$(TOP)_eco3) || status=1; \
+# The whole sign-off of release 1.6 in both grades, alone on the machine:
+# each run takes up to 36 GB, so they run one after another. Release 1.1's
+# layout and abstract, the reference of both grades' checks, the layouts and
+# the project's own checks come first. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+signoff: all views g1000-all g1200-all
+	$(call signoff_config,$(TOP)_1000); status=$$?; \
 	$(call signoff_config,$(TOP)_1200) || status=1; \
 	exit $$status
 
@@ -398,15 +395,12 @@ bench:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The test command of the README: model, testbench, the flow through
-# placement, equivalence, the early sign-off run and the layout check, then
-# the ECO's patched model and testbench and the lock and design checks of the
-# threshold swap. The 1.2 GHz grade's testbench, placement and early run go
-# beside them, two jobs at a time, to keep CI within 20 minutes.
+# The test command of the README: for each grade of release 1.6, the model,
+# the testbench, the flow through placement, equivalence, the layout check
+# and the early sign-off run, two grades at a time to keep CI within 20
+# minutes
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-releases g1200-ci
-
-ci-releases: model bench place timing equivalence early check check-fails eco1-ci eco2-ci eco3-ci
+	$(MAKE) --no-print-directory -j 2 g1000-ci g1200-ci
 
 # ------------------------------------------------------------------------------
 # Housekeeping
@@ -420,4 +414,3 @@ include eco/eco2.mk
 include grade1200/grade.mk
 include metastability/metastability.mk
 include metastability/mtbf.mk
-include eco/eco3.mk

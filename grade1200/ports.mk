@@ -8,6 +8,7 @@ G12_PORTS      := $(G12)/ports
 G12_PORT_DB    ?= $(G12_PNR)/6_final.odb
 G12_PORT_SPEF  ?= $(G12_PNR)/6_final.spef
 G12_PORT_LIMIT := 41.65
+G12_SYNC_NAME  := grade
 
 .PHONY: g1200-ports g1200-ports-fails g1200-sync g1200-sync-fails
 
@@ -39,10 +40,10 @@ g1200-sync: $(G12_PORT_DB) $(G12_PORT_SPEF) $(G12_SDC) scripts/sync_timing.tcl s
     $(MTBF_MEASURED)
 	$(call sync_settle,$(G12_PORT_DB),$(G12_PORT_SPEF),$(G12_SDC),$(G12_PNR),$(G12_PORTS))
 	python3 scripts/sync_mtbf.py --timing $(G12_PORTS)/sync_timing.tsv --metastability $(MTBF_MEASURED) \
-	    --layout grade --enforce --out $(G12_PORTS)/sync_mtbf.txt
+	    --layout $(G12_SYNC_NAME) --enforce --out $(G12_PORTS)/sync_mtbf.txt
 
 # A requirement of 1e300 years must stop the report
 g1200-sync-fails: g1200-sync
 	! python3 scripts/sync_mtbf.py --timing $(G12_PORTS)/sync_timing.tsv --metastability $(MTBF_MEASURED) \
-	    --layout grade --enforce --required-years 1e300 --out $(G12_PORTS)/sync_mtbf_broken.txt
+	    --layout $(G12_SYNC_NAME) --enforce --required-years 1e300 --out $(G12_PORTS)/sync_mtbf_broken.txt
 	grep -q '^FAIL  SS  column MTBF' $(G12_PORTS)/sync_mtbf_broken.txt

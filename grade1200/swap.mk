@@ -55,9 +55,9 @@ $(G12_SWAP_STAMPS)/g1200_finish.sum: $(G12_SWAP_REPORTS)/swaps.tsv
 
 g1200-swap-parasitics: $(call G12_SWAP_SPEF,SS)
 
-$(call G12_SWAP_SPEF,SS): $(G12_PNR)/6_final.def $(G12_PNR)/6_final.gds signoff/$(TOP)_1200.toml
+$(call G12_SWAP_SPEF,SS): $(G12_PNR)/6_final.def $(G12_PNR)/6_final.gds $(G12_CONFIG)
 	@mkdir -p $(G12_SWAP)
-	$(SIGNOFF) run signoff/$(TOP)_1200.toml -D layout=$(G12_PNR) -j $(THREADS) --only parasitics \
+	$(SIGNOFF) run $(G12_CONFIG) -D layout=$(G12_PNR) -j $(THREADS) --only parasitics \
 	    --out $(G12_SWAP_SIGNOFF) \
 	    > $(G12_SWAP)/signoff-parasitics.log 2>&1; status=$$?; tail -n 3 $(G12_SWAP)/signoff-parasitics.log; \
 	    exit $$status
@@ -207,10 +207,10 @@ $(G12_SWAP_REPORTS)/vt_swap.txt: $(G12_SWAP_PNR)/6_final.odb flow/vt_report.tcl 
 $(G12_SWAP_REPORTS)/scan_chains.txt: $(G12_SWAP_REPORTS)/swaps.tsv $(G12_REPORTS)/scan_chains.txt
 	cp $(G12_REPORTS)/scan_chains.txt $@
 
-G12_SWAP_MAKE = $(MAKE) --no-print-directory BUILD=$(G12_SWAP) RTL_FILES="$(G12_RTL)" \
-                FUNC_SDC=$(G12_SDC) FUNC_SDC_READS=constraints/func.sdc FLOW_OVERLAY=$(G12_OVERLAY) \
+G12_SWAP_MAKE = $(MAKE) --no-print-directory BUILD=$(G12_SWAP) G12=$(G12_SWAP)/g1200 RTL_FILES="$(G12_RTL)" \
+                FUNC_SDC=$(G12_SDC) FUNC_SDC_READS="$(G12_SDC_READS)" FLOW_OVERLAY=$(G12_OVERLAY) \
                 RESET_TB=$(G12_SRC)/tests/reset/reset_tb.sv SCAN_TB=$(G12_SRC)/tests/scan/scan_flush_tb.sv \
-                RESET_CLK_MINIMUM=36 \
+                RESET_CLK_MINIMUM=$(G12_RESET_MINIMUM) \
                 $(foreach file,odb def v spef,-o $(G12_SWAP_PNR)/6_final.$(file))
 
 # The mask and abstract checks of release 1.3 compare with the grade's
@@ -296,26 +296,29 @@ $(G12_SWAP)/equivalence/passed: $(G12_SWAP_PNR)/6_final.v $(G12)/synth/$(TOP).v 
 # Threshold maps
 # ------------------------------------------------------------------------------
 
-g1200-swap-picture: $(G12_SWAP)/$(TOP)_1200_swap.png $(G12_SWAP)/$(TOP)_1200_thresholds.png
+g1200-swap-picture: $(G12_SWAP)/$(TOP)_$(G12_NAME)_swap.png $(G12_SWAP)/$(TOP)_$(G12_NAME)_thresholds.png
 
-$(G12_SWAP)/$(TOP)_1200_swap.png: $(G12_SWAP_PNR)/6_final.def eco/eco2_picture.py
+$(G12_SWAP)/$(TOP)_$(G12_NAME)_swap.png: $(G12_SWAP_PNR)/6_final.def eco/eco2_picture.py
 	$(call threshold_map,$<,$(G12_SWAP_REPORTS)/thresholds_full.png,$@)
 
-$(G12_SWAP)/$(TOP)_1200_thresholds.png: $(G12_SWAP_REPORTS)/swaps.tsv eco/eco2_picture.py
+$(G12_SWAP)/$(TOP)_$(G12_NAME)_thresholds.png: $(G12_SWAP_REPORTS)/swaps.tsv eco/eco2_picture.py
 	$(call threshold_map,$(G12_PNR)/6_final.def,$(G12_SWAP_REPORTS)/thresholds_routed_full.png,$@)
 
 # ------------------------------------------------------------------------------
-# Leakage against release 1.3
+# Leakage against release 1.1
 # ------------------------------------------------------------------------------
 
 g1200-swap-leakage: $(G12_SWAP)/leakage/leakage.txt $(G12_SWAP)/leakage/routed/leakage.txt
 
-# Release 1.3's figures are read but are no prerequisite, so that the
-# comparison never starts its flow again. The grades differ in period, so
-# the ratio has no target.
+# Release 1.1's layout holds the cells of release 1.2, whose leakage the
+# specification's target of 60% counts from. That target holds at 1.0 GHz
+# alone, so the 1.2 GHz grade's ratio has none.
+G12_LEAKAGE_OPTIONS := --no-target
+
 $(G12_SWAP)/leakage/leakage_%.tsv: FUNC_SDC := $(G12_SDC)
 $(G12_SWAP)/leakage/routed/leakage_%.tsv: FUNC_SDC := $(G12_SDC)
-$(G12_SWAP)/leakage/leakage.txt: LEAKAGE_OPTIONS := --before $(ECO2)/leakage/after/leakage.json --no-target
+$(G12_SWAP)/leakage/leakage.txt: LEAKAGE_OPTIONS := --before $(RELEASE11_LEAKAGE)/leakage.json $(G12_LEAKAGE_OPTIONS)
+$(G12_SWAP)/leakage/leakage.txt: $(RELEASE11_LEAKAGE)/leakage.json
 
 $(eval $(call leakage_rules,$(G12_SWAP)/leakage,$(G12_SWAP_PNR)/6_final.odb,$(G12_SWAP_PNR)/6_final.def,,,$(G12_SWAP_PNR)/6_final.odb))
 

@@ -4,7 +4,7 @@
 
 MTBF          := $(BUILD)/mtbf
 MTBF_MEASURED := metastability/tau_t0.tsv
-MTBF_LAYOUTS  := release_1.1 release_1.2 release_1.3 release_1.5 grade_routed grade_swapped
+MTBF_LAYOUTS  := release_1.1 grade_1000_routed grade_1000_swapped grade_1200_routed grade_1200_swapped
 
 .PHONY: sync-mtbf
 
@@ -26,22 +26,23 @@ endef
 # ------------------------------------------------------------------------------
 
 # Each layout is read as built and never rebuilt from here. A swapped
-# layout keeps the wires, and so the parasitics, of its routed one. Release
-# 1.5 is named in its own make include.
-$(MTBF)/release_1.1/sync_mtbf.txt:   MTBF_PNR := $(PNR)
-$(MTBF)/release_1.2/sync_mtbf.txt:   MTBF_PNR := $(ECO1_PNR)
-$(MTBF)/release_1.3/sync_mtbf.txt:   MTBF_PNR := $(ECO2_PNR)
-$(MTBF)/grade_routed/sync_mtbf.txt:  MTBF_PNR := $(G12_PNR)
-$(MTBF)/grade_swapped/sync_mtbf.txt: MTBF_PNR := $(G12_SWAP_PNR)
+# layout keeps the wires, and so the parasitics, of its routed one.
+# Release 1.1's layout is the reference of both grades.
+$(MTBF)/release_1.1/sync_mtbf.txt:        MTBF_PNR := $(PNR)
+$(MTBF)/grade_1000_routed/sync_mtbf.txt:  MTBF_PNR := $(BUILD)/g1000/pnr
+$(MTBF)/grade_1000_swapped/sync_mtbf.txt: MTBF_PNR := $(BUILD)/g1000/swap/pnr
+$(MTBF)/grade_1200_routed/sync_mtbf.txt:  MTBF_PNR := $(G12_PNR)
+$(MTBF)/grade_1200_swapped/sync_mtbf.txt: MTBF_PNR := $(G12_SWAP_PNR)
 
-$(MTBF)/release_%/sync_mtbf.txt:     MTBF_SDC := $(FUNC_SDC)
-$(MTBF)/grade_%/sync_mtbf.txt:       MTBF_SDC := $(G12_SDC)
+$(MTBF)/release_%/sync_mtbf.txt:          MTBF_SDC := $(FUNC_SDC)
+$(MTBF)/grade_1000_%/sync_mtbf.txt:       MTBF_SDC := $(FUNC_SDC)
+$(MTBF)/grade_1200_%/sync_mtbf.txt:       MTBF_SDC := $(G12_SDC)
 
-$(MTBF)/release_1.1/sync_mtbf.txt:   | $(PNR)/6_final.odb
-$(MTBF)/release_1.2/sync_mtbf.txt:   | $(ECO1_PNR)/6_final.odb
-$(MTBF)/release_1.3/sync_mtbf.txt:   | $(ECO2_PNR)/6_final.odb
-$(MTBF)/grade_routed/sync_mtbf.txt:  | $(G12_PNR)/6_final.odb
-$(MTBF)/grade_swapped/sync_mtbf.txt: | $(G12_SWAP_PNR)/6_final.odb
+$(MTBF)/release_1.1/sync_mtbf.txt:        | $(PNR)/6_final.odb
+$(MTBF)/grade_1000_routed/sync_mtbf.txt:  | $(BUILD)/g1000/pnr/6_final.odb
+$(MTBF)/grade_1000_swapped/sync_mtbf.txt: | $(BUILD)/g1000/swap/pnr/6_final.odb
+$(MTBF)/grade_1200_routed/sync_mtbf.txt:  | $(G12_PNR)/6_final.odb
+$(MTBF)/grade_1200_swapped/sync_mtbf.txt: | $(G12_SWAP_PNR)/6_final.odb
 
 $(MTBF)/%/sync_mtbf.txt: $(MTBF_MEASURED) scripts/sync_timing.tcl scripts/sync_mtbf.py
 	$(call sync_settle,$(MTBF_PNR)/6_final.odb,$(MTBF_PNR)/6_final.spef,$(MTBF_SDC),$(MTBF_PNR),$(@D))

@@ -5,8 +5,8 @@ include = "signoff/pensford_dpd_1200.limits.toml"
 name    = "pensford_dpd_1200"
 design  = "build/g1200/src/design.json"
 
-# The grade has the release 1.2 function, whose rtl check needs four times
-# the default time-out to prove reg_rdata[9], as in release 1.2
+# The grade has the release 1.6 function, whose rtl check needs four times
+# the default time-out to prove reg_rdata[9], as release 1.2 did
 patience = 4
 
 # The final layout is the threshold-swapped one. The swap's own timing reads
