@@ -292,7 +292,7 @@ no register.
      - UPDATE_COUNT
      - RO
      - 0
-     - [31:0] updates completed
+     - [31:0] updates completed and logged
    * - 0x030
      - SOLVE_COUNT
      - RO
@@ -428,9 +428,10 @@ can read no busy bit in between; SOLVE_COUNT shows when both have run.
 
 COMMAND.INIT re-initializes store [5:4] to the initial contents of the
 Pensford-DPD specification, section 7.1, and leaves the tables alone. It
-waits until no update or solve is running and no change is pending or held,
-so a change requested while it waits runs first and the initialization
-follows its flip. A change requested while it runs waits for its end. From
+waits until no update or solve is running, no change is pending or held,
+and no rebuild reads the store's coefficients or waits to read them, so a
+change requested while it waits runs first and the initialization follows
+its flip. A change requested while it runs waits for its end. From
 the core-side write of the command, no update or solve starts until the
 initialization has run. Commands for a store that waits for its
 initialization merge into one, and one made while the store is being
@@ -445,8 +446,11 @@ for its end.
 6.5 Counters
 ------------
 
-UPDATE_COUNT and SOLVE_COUNT are 32 bits and wrap. FLIP_BEAT and the log are
-described in sections 8 and 10.
+UPDATE_COUNT and SOLVE_COUNT are 32 bits and wrap. UPDATE_COUNT advances
+as the update's FOLDED entry is taken into the log (or lost to a full log),
+a few cycles after the update ends, so that every entry carries the count
+of the updates logged before it. FLIP_BEAT and the log are described in
+sections 8 and 10.
 
 7 Beat Counters and Captures
 ============================
@@ -540,7 +544,9 @@ entry is lost and LOG_OVERFLOW is set. The entry types are listed below.
      - UPDATE_COUNT
 
 Entries appear in the order of the events, except that the DROPPED entries
-of one carrier change may appear in any order among themselves. The count
+of one carrier change may appear in any order among themselves, and an
+entry of an event in the four cycles after a page toggle may come before
+that flip's FLIP entry. The count
 field holds UPDATE_COUNT[23:0].
 
 9 Memory Windows
@@ -642,7 +648,9 @@ release.
        and in between either outcome is allowed
      - An access starting in the first apb_pclk cycle is held with
        PREADY = 0 until the slave leaves reset two or three cycles later,
-       and is then performed
+       and is then performed. Any access is first held until the register
+       file has finished an abandoned one, such as a store access that
+       waits for its port
    * - Registers, stores, tables
      - Reset values, then the initialization of the Pensford-DPD
        specification, section 7.1

@@ -736,9 +736,12 @@ controller and the core-side registers to their reset values (BYPASS = 1), and
 the stores and tables are initialized again after it. An APB reset alone
 clears the APB slave and the APB side of the crossing, while the core keeps
 running on its current register settings. Either reset also clears the other
-side of the crossing through a synchronizer, so that a half-made access is
-abandoned and never performed. What the ports show during and after each
-reset is given in the Pensford-DPD interface, section 11.
+side of the crossing through a synchronizer, so that the APB side abandons a
+half-made access. After an APB reset alone, an access that has reached the
+register file is completed there whole, from its own address and data, and
+the crossing starts no new request until the register file is idle. What
+the ports show during and after each reset is given in the Pensford-DPD
+interface, section 11.
 
 The minimum lengths are derived from the paths that each reset must clear,
 counted in cycles of each clock. One cycle is added wherever the asynchronous
@@ -1730,9 +1733,69 @@ synchronizers and check no removal there.
 
 With every stage in LVT the column reads 1.5e11 years at SS, limited by
 u_core_reset_sync at 1.2e12 years for one instance (run r33, and again
-from a fresh clone in run r34). ``make eco3-sync`` stops the release 1.5
-build below 1,000 years at SS. The
-standard cells leak 0.33 uW more at SS than in release 1.3 (239.0 against
-238.7 uW), still 31.0% of release 1.2's, within the release 1.3 target of
-60%.
+from a fresh clone in run r34). At commit 99caaa8, ``make eco3-sync``
+stops the release 1.5 build below 1,000 years at SS. The standard cells
+leak 0.33 uW more at SS than in release 1.3 (239.0 against 238.7 uW),
+still 31.0% of release 1.2's, within the release 1.3 target of 60%.
 
+
+17 Release 1.6
+==============
+
+17.1 Change
+-----------
+
+Release 1.6 has the function of release 1.2 with four changes to the
+register crossing, the cache controller and the capture log, which the
+Pensford-DPD interface states as rules. The ID register reads as in
+release 1.2 (0x50440204 at K = 4).
+
+.. table::
+
+   ================  =====================================================
+   Unit              Change
+   ================  =====================================================
+   dpd_cdc,          A request starts only while the register file is
+   dpd_regs          idle, so an access that an APB reset alone abandons
+                     is completed there whole before the next one starts
+   dpd_cache_ctrl    A store initialization waits while a rebuild waits
+                     to read or reads that store's coefficients
+   dpd_cache_ctrl    UPDATE_COUNT advances as the FOLDED entry is taken
+                     into the log
+   dpd_basis_fb      FLIP_BEAT and the FLIP entry are set at the page
+                     toggle, and the FLIP entry follows only the schedule
+                     in the log
+   ================  =====================================================
+
+At the toggle every beat between S5 and the output has read the old page,
+so the first beat with the new page is the count of output beats, plus the
+valid stages from S5 to S16, plus a beat in the output register. The
+forward path, updates, solves, rebuilds and carrier changes keep the cycle
+schedule of release 1.2. Register accesses keep it too, except that after
+an APB reset alone an access waits for the abandoned one to complete.
+
+17.2 Implementation
+-------------------
+
+Both grades are synthesized and laid out afresh from the release 1.6
+sources, with the synthesis, flow, threshold swap and guards of section 15
+in the outline, pins and grid of section 11. Releases 1.1 to 1.5 are not
+rebuilt; release 1.1's layout is built beside them as the reference of the
+abstract and of the leakage. The settings that differ between the grades
+are listed below.
+
+.. table::
+
+   ==========================  =====================  =====================
+   Setting                     1.0 GHz grade          1.2 GHz grade
+   ==========================  =====================  =====================
+   clk period                  1.0 ns                 833 ps
+   swap setup guard at SS      +20 ps (section 14.3)  +10 ps (section 15.3)
+   reset minimum               32 clk                 36 clk
+   port register offset limit  50 ps                  41.65 ps
+   leakage target at SS        60% of release 1.2     none
+   ==========================  =====================  =====================
+
+The leakage of release 1.2 is read on release 1.1's layout, which holds
+the same cells. Every synchronizer stage is LVT in both grades, for the
+MTBF requirement of section 15.6.
