@@ -612,3 +612,64 @@ covers it, and what is still open.
        them against the configuration's minimum.
      - The grade's summary reads 36 clk and 6 apb_pclk, and a copy of its
        log at 32 clk fails it (run r31).
+
+7 Release 1.6 Function
+======================
+
+Four faults of the release 1.2 function, which releases 1.4 and 1.5 carry,
+were shown at the ports with legal input. Release 1.6 mends them in the
+RTL of both grades, which are laid out afresh. Each is listed below with
+the testbench test that covers it. Every test fails on the release 1.2
+sources and passes on those of release 1.6, at 1.0 and 0.833 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 36
+     - An APB reset alone while a store access waits for its port clears
+       the crossing but not the register file, which then completes the
+       abandoned access with the next request's address and data and
+       acknowledges that request. A CTRL write lands in a store word, and
+       some accesses never complete.
+     - High
+     - The crossing starts a request only while the register file is
+       idle, so an abandoned access is completed whole from its own
+       address and data.
+     - apb_reset_store: seven cases of a store read or write cut by one or
+       two APB resets alone, each followed by an access at apb_pclk edge
+       1, 3, 6 or 9 after the release (run r36).
+   * - 37
+     - COMMAND.INIT of the active store in the cycle after its solve
+       ends, with AUTO_REFRESH, starts beside the refresh's coefficient
+       reads. The rebuild reads the initialization's words, and the
+       flipped page holds zeros.
+     - High
+     - An initialization waits while a rebuild waits to read the store's
+       coefficients, as it waited while the rebuild read them.
+     - init_refresh: COMMAND.INIT of store 0 at twelve offsets from 40 to
+       700 cycles after COMMAND.SOLVE, and of stores 1 and 2; every
+       flipped word must come from the solved or the initial w (run r36).
+   * - 38
+     - UPDATE_COUNT advances at the end of an update, but its FOLDED entry
+       waits behind the capture-side entries in the log, which then carry
+       the new count ahead of it.
+     - Medium
+     - UPDATE_COUNT advances as the FOLDED entry is taken into the log.
+     - count_order, and a scoreboard rule in every run: each entry's count
+       equals the FOLDED entries logged before it (run r36).
+   * - 39
+     - FLIP_BEAT and the FLIP entry are set when the first new-page beat
+       leaves, up to 16 cycles after the toggle, so entries of later
+       events come first.
+     - Medium
+     - Both are set at the toggle, from the beats between S5 and the
+       output, and the FLIP entry yields the log to the schedule alone.
+     - flip_order, and a scoreboard rule in every run: an entry of an
+       event more than four cycles after a toggle follows its FLIP entry,
+       and one more than four before precedes it (run r36).
