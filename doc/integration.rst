@@ -510,8 +510,8 @@ registers, pins, placement, wiring and scan chains are those of release
 (run r34). The ID register reads as in releases 1.2 and 1.3, because its
 value is in metal.
 
-Its view set is built by ``make eco3-all`` and is listed below with what
-the top does with each view.
+Its view set is built by ``make eco3-all`` at commit 99caaa8 and is listed
+below with what the top does with each view.
 
 .. list-table::
    :header-rows: 1

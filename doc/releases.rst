@@ -172,8 +172,8 @@ the clone moved to d351ae3, ended in the verdict below.
 
    SIGNOFF PASS pensford_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.1 is still signed off, and ``make signoff`` still rebuilds and
-signs it off. Its DEF in run r13 equals that of runs r09 and r10 byte for
+Release 1.1 stays signed off. make still builds its layout, as the
+reference of release 1.6, but no longer signs it off. Its DEF in run r13 equals that of runs r09 and r10 byte for
 byte. A second ``make signoff`` from a fresh clone of d351ae3 was
 not run.
 
@@ -823,8 +823,7 @@ release 1.2, so its patterns hold.
 7.4 Releases in the Field
 -------------------------
 
-The earlier releases stay signed off, and make still rebuilds and signs
-each off. Only releases 1.4 and 1.5 meet the specification's synchronizer
+The earlier releases stay signed off at their commits. Only releases 1.4 and 1.5 meet the specification's synchronizer
 MTBF of 1,000 years for the column of eight at SS (section 15.6), which
 was stated after releases 1.1 to 1.3. Their figures are listed below.
 
@@ -860,14 +859,15 @@ was stated after releases 1.1 to 1.3. Their figures are listed below.
 7.5 Build
 ---------
 
-``make eco3-all`` builds release 1.5 in ``build/eco3`` from release 1.3's
-final database: the sign-off parasitics of release 1.3, the floors, the
-swap and its timing check, the database, DEF, GDS and views, and the
-project's checks with their bad inputs. ``make signoff-eco3`` adds release
-1.1's abstract and release 1.3's leakage, which its checks compare
-against, and runs release 1.5's sign-off configuration.
+At commit 99caaa8, ``make eco3-all`` builds release 1.5 in ``build/eco3``
+from release 1.3's final database: the sign-off parasitics of release 1.3,
+the floors, the swap and its timing check, the database, DEF, GDS and
+views, and the project's checks with their bad inputs. ``make
+signoff-eco3`` adds release 1.1's abstract and release 1.3's leakage,
+which its checks compare against, and runs release 1.5's sign-off
+configuration.
 
-8 Known Weaknesses
+9 Known Weaknesses
 ==================
 
 The items below were left as they are in the released layouts, or rest on

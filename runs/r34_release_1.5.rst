@@ -236,7 +236,7 @@ sign-off run.
 The rule, as release 1.5 specifies it, mends a hop by about 1 ps at the
 cost of the next hop, and can only stop the ECO where the capturing flop is
 a synchronizer stage. It is listed as a known weakness (Pensford-DPD
-release notes, section 8, item 31).
+release notes, section 9, item 31).
 
 7 Not Done
 ----------
