@@ -25,12 +25,15 @@ g1200-ports: $(G12_PORT_DB) $(G12_PORT_SPEF) $(G12_SDC) scripts/port_registers.t
 	$(call port_registers,$(G12_PORT_LIMIT),$(G12_PORTS))
 	cat $(G12_PORTS)/port_registers.txt
 
-# A limit of 5 ps, under the layout's worst offset, must stop the check
-g1200-ports-fails: $(G12_PORT_DB) $(G12_PORT_SPEF) $(G12_SDC) scripts/port_registers.tcl
+# A limit of half the layout's worst offset must stop the check. A fixed
+# limit can lie above the offsets of a new layout and then fails nothing.
+g1200-ports-fails: g1200-ports
 	@rm -rf $(G12_PORTS)/broken && mkdir -p $(G12_PORTS)/broken
-	! $(call port_registers,5.00,$(G12_PORTS)/broken)
+	awk '/^worst offset/ { printf "%.2f\n", $$3 / 2 }' $(G12_PORTS)/port_registers.txt > $(G12_PORTS)/broken/limit.txt
+	test -s $(G12_PORTS)/broken/limit.txt
+	! $(call port_registers,$$(cat $(G12_PORTS)/broken/limit.txt),$(G12_PORTS)/broken)
 	grep -q '^FAIL  .* off the mean$$' $(G12_PORTS)/broken/port_registers.txt
-	grep -q 'over the limit of 5.00 ps' $(G12_PORTS)/broken/port_registers.log
+	grep -q "over the limit of $$(cat $(G12_PORTS)/broken/limit.txt) ps" $(G12_PORTS)/broken/port_registers.log
 
 # ------------------------------------------------------------------------------
 # Synchronizers: settling time and MTBF
