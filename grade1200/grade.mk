@@ -23,8 +23,9 @@ RELEASE11_LEAKAGE := $(BUILD)/leakage/release_1.1
 # The grade's own cycle-exact RTL patches, applied after those of release 1.2
 G12_PATCHES  := $(sort $(wildcard grade1200/patches/*.patch))
 # The grade's testbench patches, applied last and in this order (their hunks
-# name the cases that asked for them)
+# name the cases that asked for them), and the four-state reset test's
 G12_TB_PATCH := grade1200/tb.patch grade1200/tb_update.patch grade1200/tb_window.patch
+G12_TESTS_PATCH := grade1200/reset_tb.patch
 G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 
 .PHONY: signoff-1200 g1200-src g1200-synth g1200-place g1200-layout g1200-reports g1200-vt-fails g1200-ci g1200-all g1200-trial
@@ -36,10 +37,10 @@ G12_RTL      := $(addprefix $(G12_SRC)/,$(RTL_FILES))
 g1200-src: $(G12_SRC)/design.json
 
 $(G12_SRC)/design.json: $(ECO1_PATCHES) $(RELEASE_PATCHES) $(RELEASE_RUNS) $(G12_PATCHES) $(G12_TB_PATCH) \
-    $(ECO1_ORIGINAL) eco/design_paths.py grade1200/grade_design.py
+    $(G12_TESTS_PATCH) $(ECO1_ORIGINAL) eco/design_paths.py grade1200/grade_design.py
 	@rm -rf $(G12_SRC) && mkdir -p $(G12_SRC)
 	cp -r rtl tb model tests $(G12_SRC)/
-	for patch in $(ECO1_PATCHES) $(RELEASE_PATCHES) $(G12_PATCHES) $(G12_TB_PATCH); do \
+	for patch in $(ECO1_PATCHES) $(RELEASE_PATCHES) $(G12_PATCHES) $(G12_TB_PATCH) $(G12_TESTS_PATCH); do \
 	    patch -d $(G12_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
 	python3 eco/design_paths.py --design design.json --prefix $(G12_SRC) --out $@.paths
@@ -152,9 +153,10 @@ g1200-swap-all: g1200-swap g1200-swap-fails g1200-swap-layout g1200-swap-views \
 
 # The same sources, flow, swap rules and reports at a clk period of 1.0 ns
 # and the specification's reset minimum, with release 1.3's setup guard of
-# 20 ps and its leakage target
+# 20 ps and its leakage target. The four-state reset test runs as release
+# 1.2 has it, at 1.0 ns and 32 clk.
 G10_MAKE = $(MAKE) --no-print-directory G12=$(BUILD)/g1000 G12_PERIOD=1.0 G12_SDC=constraints/func.sdc \
-           G12_SDC_READS= G12_CONFIG=signoff/$(TOP)_1000.toml G12_NAME=1000 G12_RESET_MINIMUM=32 \
+           G12_SDC_READS= G12_CONFIG=signoff/$(TOP)_1000.toml G12_NAME=1000 G12_RESET_MINIMUM=32 G12_TESTS_PATCH= \
            G12_SWAP_SETUP=20.0 G12_PORT_LIMIT=50.0 G12_SYNC_NAME=grade_1000 G12_LEAKAGE_OPTIONS=
 
 .PHONY: signoff-1000 g1000-layout g1000-reports g1000-all g1000-ci
