@@ -1630,8 +1630,8 @@ bound the interval between resets, so the requirement holds for any reset
 sequence at the pins.
 
 The column MTBF of each layout follows, in years, with the synchronizer
-that limits it at SS (run r28, ``make sync-mtbf``, and run r33 for release
-1.5). Each layout is timed on its own parasitics.
+that limits it at SS (run r28, ``make sync-mtbf``, run r33 for release 1.5
+and run r36 for release 1.6). Each layout is timed on its own parasitics.
 
 .. table::
 
@@ -1644,6 +1644,8 @@ that limits it at SS (run r28, ``make sync-mtbf``, and run r33 for release
    grade, routed       0.0043      1.0e7      3.5e23     u_core_reset_sync
    grade, final        2.0e6       1.4e20     1.5e36     u_core_reset_sync
    release 1.5         1.5e11      6.2e27     1.1e47     u_core_reset_sync
+   1.6, 1.0 GHz grade  1.6e11      6.4e27     1.1e47     u_core_reset_sync
+   1.6, 1.2 GHz grade  2.0e6       1.4e20     1.4e36     u_core_reset_sync
    ==================  ==========  =========  =========  =====================
 
 Every layout before the grade's swap misses at SS. The reset synchronizers
