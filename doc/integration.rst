@@ -583,3 +583,90 @@ A top that timed release 1.3 needs no new margin for release 1.5.
 The synchronizer stages' setup and hold inside the block are in release
 1.5's sign-off; the figures are in the Pensford-DPD release notes,
 section 7.2.
+
+14 Release 1.6
+==============
+
+Release 1.6 mends four faults of the release 1.2 function and comes in
+two grades, 1.0 GHz and 1.2 GHz, both laid out afresh from one set of
+sources (Pensford-DPD specification, section 17). The 1.0 GHz grade
+replaces release 1.5, and the 1.2 GHz grade release 1.4, in the same
+column. Pins, LEF abstract, grid, register map, ID value and cycle schedule
+are those of release 1.2, and each grade keeps its clk period, reset
+minimum and power allowances (section 12).
+
+Software sees the changes below. Each follows a rule of the Pensford-DPD
+interface, and none needs a change to a driver that keeps those rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60
+
+   * - Item
+     - Behaviour in release 1.6
+   * - APB reset alone
+     - An access that the reset abandons while it waits in the register
+       file, such as a store access behind an initialization, is completed
+       there whole. The next access waits for it, up to the end of that
+       initialization (interface, section 11).
+   * - COMMAND.INIT
+     - Also waits while a refresh or change rebuild reads the store's
+       coefficients or waits to read them (interface, section 6.4).
+   * - UPDATE_COUNT
+     - Advances as the update's FOLDED entry enters the log, a few cycles
+       after the update ends (interface, section 6.5).
+   * - FLIP_BEAT, FLIP entry
+     - Set at the page toggle, so entries of later events follow the FLIP
+       entry (interface, section 8).
+
+The views of each grade are built by ``make g1000-all`` in
+``build/g1000/swap`` and by ``make g1200-all`` in ``build/g1200/swap``,
+with the file names of section 12. The top does the following with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 44
+
+   * - View
+     - Top
+     - Against releases 1.5 and 1.4
+   * - LEF abstract
+     - Keeps
+     - Byte-identical to release 1.1's in both grades
+   * - GDS, netlist, SPEF
+     - Replaces
+     - A new layout
+   * - Liberty, both modes, SS, TT, FF
+     - Replaces
+     - Written in a session of its own corner and mode, within 0.94 ps
+       (1.0 GHz) and 0.85 ps (1.2 GHz) of flat timing
+   * - SDC, functional and shift
+     - Replaces
+     - Written from the same constraints, not compared byte for byte
+   * - Scan chains
+     - Replaces
+     - 16 chains as before, restitched by the new placement, so scan
+       patterns must be generated again from the new netlist
+
+The measured figures that a top uses are given below (sign-off's power
+at TT on the workload, and the project's clock, port, leakage and MTBF
+reports of the same build, run r36).
+
+.. table::
+
+   ==============================  ================  ================
+   Figure                          1.0 GHz grade     1.2 GHz grade
+   ==============================  ================  ================
+   clk insertion SS / TT / FF      287/218/180 ps    285/213/172 ps
+   clk skew SS / TT / FF           45/37/33 ps       42/33/26 ps
+   port register offset, worst     6.7 ps            3.8 ps
+   standard-cell leakage SS        270.5 uW          351.6 uW
+   standard-cell leakage TT        26.9 uW           38.1 uW
+   standard-cell leakage FF        16.8 uW           23.5 uW
+   power at TT, workload           60.2 mW           71.8 mW
+   synchronizer MTBF, column, SS   1.6e11 years      2.0e6 years
+   ==============================  ================  ================
+
+The 1.0 GHz grade leaks 31.5 uW more at SS than release 1.5 (239.0 uW),
+within the specification's target of 60% of release 1.2, and the 1.2 GHz
+grade 27.8 uW less than release 1.4 (379.4 uW).
