@@ -53,6 +53,8 @@ means that the stage did not produce the figure.
    r33  de2a7bb         ECO checks      +21.1   0       +8.7      --           --   12,800  ``r33_eco3_synchronizers.rst``
    r34  99caaa8         whole sign-off  +21.1   0       +8.7      --           0    12,800  ``r34_release_1.5.rst``
    r35  99caaa8         release run     +21.1   0       +8.7      --           0    12,800  ``r34_release_1.5.rst``
+   r36  1e95b3f         whole sign-off  +20.1   0       +8.4      4 (derated)  0    12,583  ``r36_release_1.6.rst``
+   r37  7659c24         release run     +20.1   0       +8.4      4 (derated)  0    12,583  ``r36_release_1.6.rst``
    ===  ==============  ==============  ======  ======  ========  ===========  ===  ======  ===========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate with ideal
@@ -102,4 +104,8 @@ release runs of release 1.4, the grade, whose row gives the grade's
 figures, and share one record. Run r33 is release 1.5's synchronizer ECO
 on release 1.3, its slack from its own check in OpenROAD's timer. Runs r34
 and r35 are the fresh-clone record and release runs of release 1.5, whose
-row gives its figures, and share one record.
+row gives its figures, and share one record. Runs r36 and r37 are the
+record run on the main build and the release run from a fresh clone of
+release 1.6, whose two grades are laid out afresh. Their row gives the
+1.0 GHz grade's figures; the 1.2 GHz grade reads +10.0, 0, +3.41, 12 (derated), 0 and 12,859 in the same columns
+(record of runs r36 and r37, section 2).
