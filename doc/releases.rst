@@ -18,8 +18,9 @@ cells, and release 1.3 changes the threshold-voltage implants of the routed
 1.2 database alone. Release 1.4 is a 1.2 GHz grade with the function of
 release 1.2, laid out afresh at a clk period of 833 ps in the same outline.
 Release 1.5 puts the 16 synchronizer stages of the routed 1.3 database in
-LVT by their threshold implant alone, and is the 1.0 GHz release for new
-integrations.
+LVT by their threshold implant alone. Release 1.6 mends four faults of the
+function and is laid out afresh in a 1.0 GHz and a 1.2 GHz grade; it is
+the release for new integrations.
 
 A release is the commit that adds the record of its closing sign-off run
 (``runs/signoff.csv``) to the commit that run built, and it changes no
@@ -82,6 +83,12 @@ two runs.
      - r34
      - r35
      - Synchronizer stages of release 1.3 in LVT, for the MTBF requirement
+   * - 1.6
+     - 7659c24
+     - ea94758
+     - r36
+     - r37
+     - Four faults of the function mended, both grades laid out afresh
 
 The main figures of each release run are compared below. Slack, drop and
 power are the sign-off command's, and release 1.4's slack is at its clk period
@@ -696,7 +703,8 @@ runs the grade's sign-off configuration.
 7.1 Sign-off
 ------------
 
-Release 1.5 is commit 99caaa8, the 1.0 GHz release for new integrations.
+Release 1.5 is commit 99caaa8, the 1.0 GHz release for new integrations
+until release 1.6.
 As for release 1.4, its record was written before the closing run, by a
 sign-off of its configuration on the main build (run r33), so that one
 fresh clone of the release commit serves both runs without being moved.
@@ -823,9 +831,11 @@ release 1.2, so its patterns hold.
 7.4 Releases in the Field
 -------------------------
 
-The earlier releases stay signed off at their commits. Only releases 1.4 and 1.5 meet the specification's synchronizer
-MTBF of 1,000 years for the column of eight at SS (section 15.6), which
-was stated after releases 1.1 to 1.3. Their figures are listed below.
+The earlier releases stay signed off at their commits. Only releases 1.4
+to 1.6 meet the specification's synchronizer MTBF of 1,000 years for the
+column of eight at SS (section 15.6), which was stated after releases 1.1
+to 1.3, and only release 1.6 is free of the four faults of section 8.2.
+Their figures are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -842,19 +852,23 @@ was stated after releases 1.1 to 1.3. Their figures are listed below.
    * - 1.2
      - 1.0 GHz
      - 4.2 years (run r28)
-     - Existing integrations; release 1.5 replaces it in place
+     - Existing integrations; releases 1.5 and 1.6 replace it in place
    * - 1.3
      - 1.0 GHz
      - 3.75 years (run r28)
-     - Existing integrations; release 1.5 replaces it in place
+     - Existing integrations; releases 1.5 and 1.6 replace it in place
    * - 1.4
      - 1.2 GHz
      - 2.0e6 years (run r28)
-     - The 1.2 GHz grade
+     - Existing integrations; release 1.6 replaces it in place
    * - 1.5
      - 1.0 GHz
      - 1.5e11 years (run r34)
-     - New integrations at 1.0 GHz
+     - Existing integrations; release 1.6 replaces it in place
+   * - 1.6
+     - 1.0 and 1.2 GHz
+     - 1.6e11 and 2.0e6 years (run r36)
+     - New integrations
 
 7.5 Build
 ---------
@@ -866,6 +880,174 @@ views, and the project's checks with their bad inputs. ``make
 signoff-eco3`` adds release 1.1's abstract and release 1.3's leakage,
 which its checks compare against, and runs release 1.5's sign-off
 configuration.
+
+8 Release 1.6
+=============
+
+8.1 Sign-off
+------------
+
+Release 1.6 is commit 7659c24, the release for new integrations in two grades:
+1.0 GHz and 1.2 GHz. Its record was written by a sign-off of both
+configurations on the main build (run r36). Run r37 made a fresh clone
+with an empty build folder, built release 1.1's reference layout and both
+grades from scratch, and signed both off with ``--release`` on that build.
+Each ended in the verdict below with nothing open. No whole sign-off
+without ``--release`` ran on the clone, so run r36 on the main build
+stands as the closing run, and the release runs judged its record.
+
+.. code-block:: text
+
+   SIGNOFF PASS pensford_dpd_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pensford_dpd_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+8.2 Change
+----------
+
+Release 1.6 mends four faults of the release 1.2 function, which releases
+1.4 and 1.5 carry (Pensford-DPD design review, section 7). Each was seen
+at the ports with legal input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Fault in releases 1.2 to 1.5
+     - Mend in release 1.6
+     - Test
+   * - An APB reset alone while a store access waits for its port lets
+       the register file complete that access with the next request's
+       address and data, or hang the port
+     - A request starts only while the register file is idle
+     - apb_reset_store, after resets
+   * - COMMAND.INIT of the active store in the cycle after its solve ends,
+       with AUTO_REFRESH, flips in tables of zeros
+     - An initialization also waits while a rebuild waits to read its
+       store
+     - init_refresh, after cordic
+   * - Entries logged while a FOLDED entry waits carry the count after
+       that update
+     - UPDATE_COUNT advances as the FOLDED entry enters the log
+     - count_order, after interval_min, and a rule of every run
+   * - FLIP_BEAT and the FLIP entry are set up to 16 cycles after the page
+       toggles, after entries of later events
+     - Both are set at the toggle, and the FLIP entry follows only the
+       schedule in the log
+     - flip_order, after change, and a rule of every run
+
+The bench allows twelve runs, so each test runs after a configured run's
+own test, from both resets, in the same simulation. Each fails on the
+release 1.2 sources and passes on those of release 1.6, at 1.0 and
+0.833 ns, and the twelve runs take 19 s together. The new scoreboard rules
+also fail the configured run diag on the release 1.2 sources.
+
+Both grades are laid out afresh from the release 1.6 sources with the
+1.2 GHz grade's synthesis, flow and threshold swap (Pensford-DPD
+specification, section 17). The ECO layouts of releases 1.2, 1.3 and 1.5
+are not carried on. The figures of both grades are compared below with
+releases 1.5 and 1.4. Slack, power and drop are the sign-off command's in
+run r36, and leakage, clock, threshold share, Liberty and MTBF the
+project's reports of the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 14 14 13 13
+
+   * - Figure
+     - Limit
+     - 1.6, 1.0 GHz
+     - 1.5
+     - 1.6, 1.2 GHz
+     - 1.4
+   * - Setup at SS
+     - >= guard (+20, +10 ps)
+     - +20.06 ps
+     - +21.06 ps
+     - +10.03 ps
+     - +10.0 ps
+   * - Hold at FF
+     - >= 0
+     - +8.39 ps
+     - +8.72 ps
+     - +3.41 ps
+     - +4.07 ps
+   * - Power at TT, workload
+     - none
+     - 60.2 mW
+     - 59.2 mW
+     - 71.8 mW
+     - 71.9 mW
+   * - Static drop, VDD
+     - <= 2%
+     - 0.97%
+     - 0.97%
+     - 1.16%
+     - 1.16%
+   * - Standard-cell leakage, SS
+     - 1.0 GHz: <= 60% of release 1.2
+     - 270.5 uW (35.1%)
+     - 239.0 uW (31.0%)
+     - 351.6 uW
+     - 379.4 uW
+   * - SLVT share of cells
+     - <= 28%
+     - 1.21%
+     - 0.64%
+     - 2.41%
+     - 3.1%
+   * - Clock insertion and skew, SS
+     - <= 350 ps, <= 80 ps
+     - 287, 45 ps
+     - 277, 45 ps
+     - 285, 42 ps
+     - 281, 48 ps
+   * - Liberty against flat timing
+     - within 10 ps
+     - 0.94 ps
+     - 0.90 ps
+     - 0.85 ps
+     - 0.85 ps
+   * - Synchronizer MTBF, column, SS
+     - >= 1,000 years
+     - 1.6e11 years
+     - 1.5e11 years
+     - 2.0e6 years
+     - 2.0e6 years
+   * - Placed cells
+     - about 50,000
+     - 75,110
+     - 82,649
+     - 77,850
+     - 78,089
+
+The figures of releases 1.5 and 1.4 are those of runs r34 and r31, and
+for the grade's leakage, threshold share, clock, Liberty and MTBF of runs
+r27 and r28. The 1.0 GHz grade leaks 13% more than release 1.5 at SS,
+within the target. Its synthesis takes the 1.2 GHz grade's area goal, and its swap
+stops at the +20 ps guard of release 1.3 with 1.2% SLVT and 14.6% LVT
+cells left, where release 1.3's swap started from a layout of release 1.1
+with more slack to give.
+
+8.3 Integration
+---------------
+
+Release 1.6 drops into the column in place of release 1.5 or 1.4 with the
+same LEF abstract, byte for byte (Pensford-DPD integration notes, section
+14). The GDS, netlist, SPEF and Liberty views are those of a new layout,
+so the top reads them again, and scan patterns must be generated again
+from the new netlist. The ID register reads as in release 1.2, so
+software can't tell release 1.6 from releases 1.2 to 1.5 by it.
+
+8.4 Build
+---------
+
+``make signoff`` builds release 1.1's layout and abstract, the reference
+of both grades, then both grades with ``make g1000-all`` and ``make
+g1200-all``, and runs both sign-off configurations. Each grade's copy of
+the sources takes the release 1.2 patches of ``eco/``, the release 1.6
+patches of ``patches/`` and the grade's testbench patches, and
+``patches/bench_runs.txt`` adds the four tests to their runs. Releases 1.1
+to 1.5 build at their own commits.
 
 9 Known Weaknesses
 ==================
@@ -991,10 +1173,12 @@ made them.
     integrations that use them.
 27. The grade's interval_min run prints 200 cycles a branch, at the limit,
     for a measured 199.2 to 199.5 at 12 apb_pclk phases (run r30). A design
-    about 0.6 cycles a branch slower would fail it.
+    about 0.6 cycles a branch slower would fail it. Both grades of release
+    1.6 print 200 too (run r36).
 28. At 1.0 ns the grade's polled-time check lets a design whose update is
-    30 cycles slow pass (run r25). The grade's configured runs are at
-    833 ps, where that check fails it.
+    30 cycles slow pass (run r25). The 1.2 GHz grade's configured runs are
+    at 833 ps, where that check fails it, but those of release 1.6's
+    1.0 GHz grade, which takes the same testbench patches, are at 1.0 ns.
 29. The router's timer, reading swaps, parasitics and constraints as
     sign-off does, times port delays given with ``-reference_pin`` at
     another clock arrival than sign-off (release 1.3: ``fwd_out_tdata[0]``
@@ -1002,8 +1186,9 @@ made them.
     so its guards at ports are in its terms. Sign-off of the swapped layout
     passes (run r31), and release 1.5's check runs in OpenROAD's timer,
     which reads sign-off's figures.
-30. The grade's hold at FF is +4.07 ps, the smallest margin of any release
-    (run r31).
+30. The 1.2 GHz grade's hold at FF is +4.07 ps in release 1.4 (run r31)
+    and +3.41 ps in release 1.6 (run r36), the smallest margins of any
+    release.
 31. Release 1.5's rule that sends the capturing flop of a scan hop back to
     its release 1.2 master was not needed: no hop fell under its floor
     (run r33). A probe outside make, with a hold floor of 40 ps in shift
@@ -1019,3 +1204,20 @@ made them.
     Pensford-DPD specification, section 15.6. From the settling times of
     run r34, the column still meets with every tau 40% longer than fitted
     and T0 unchanged (6.8e3 years), and misses at 50% longer (405 years).
+33. The project's slack report, on the router's own extraction, reads
+    setup at SS on release 1.6's swapped layouts as -3.0 ps at 1.0 GHz
+    (``u_regs.reg_rdata[25]`` from ``u_apb.u_cdc.reg_addr[4]``) and
+    -4.4 ps at 1.2 GHz, where sign-off reads +20.06 ps and +10.03 ps (run r36).
+    The swap is timed on sign-off's parasitics, so its guards hold in
+    sign-off's terms.
+34. Run alone, the testbench's forward test fails at 1.0 ns at six other
+    apb_pclk phases (3,700, 2,900, 900, 4,700, 1,800 and 2,600 ps), where
+    its reference does not agree that a sample at +32,768 by rounding
+    clips. It passes at its configured phase of 400 ps and at 1,300 and
+    4,100 ps, and does the same on the sources without release 1.6's
+    patches. The cause was not examined.
+35. The tests of release 1.6 ran at K = 4 alone, because the testbench
+    reads K from the ID register and may not set parameters.
+36. The 1.0 GHz grade's standard cells leak 270.5 uW at SS, 31.5 uW more
+    than release 1.5's, within the target of 60% of release 1.2 (run
+    r36).
