@@ -616,8 +616,8 @@ interface, and none needs a change to a driver that keeps those rules.
      - Advances as the update's FOLDED entry enters the log, a few cycles
        after the update ends (interface, section 6.5).
    * - FLIP_BEAT, FLIP entry
-     - Set at the page toggle, so entries of later events follow the FLIP
-       entry (interface, section 8).
+     - Set at the page toggle. Entries of events more than four cycles
+       after the toggle follow the FLIP entry (interface, section 8).
 
 The views of each grade are built by ``make g1000-all`` in
 ``build/g1000/swap`` and by ``make g1200-all`` in ``build/g1200/swap``,
